@@ -153,10 +153,12 @@ report_clock_figures tree {ss ff}
 
 # Give each input port that meets logic a buffer of its own, which sign-off
 # asks for. The layout tool's setting that keeps port buffers through the
-# repairs stands in its hook.
+# repairs stands in its hook. The buffers' names leave out the port's
+# brackets, which sign-off's power run could not match to the parasitics.
 foreach bterm [bare_inputs] {
+  set name [regsub -all {\W+} [$bterm getName] _]
   insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer \
-    -buffer_name [$bterm getName]_buffer -net_name [$bterm getName]_buffered
+    -buffer_name ${name}_buffer -net_name ${name}_buffered
   puts "ports: [$bterm getName] meets logic and gets a buffer"
 }
 if {[info exists ::env(REPAIR_HOOK)]} {
