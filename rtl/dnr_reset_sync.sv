@@ -3,7 +3,6 @@
 module dnr_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
   output logic stop,
   output logic rst
 );
@@ -19,8 +18,8 @@ module dnr_reset_sync (
     rst_q  <= ~stage2;
   end
 
-  // In test mode the reset pin drives the core directly, so that the tester controls it.
-  assign stop = test_mode ? ~rst_n : ~stage2;
-  assign rst  = test_mode ? ~rst_n : rst_q;
+  // The stages are scan flops, so in test the chains set the reset directly.
+  assign stop = ~stage2;
+  assign rst  = rst_q;
 
 endmodule

@@ -12,8 +12,8 @@ module dnr_seq_strip (
   input  logic        pix_transfer,
   input  logic        hid_transfer,
   input  logic        mv_transfer,
-  input  logic        pix_out_row,
-  input  logic        hid_out_row,
+  input  logic        pix_row_seen,
+  input  logic        hid_row_seen,
   input  logic        pix_in_valid,
   input  logic        pix_framing,
   input  logic        hid_framing,
@@ -226,28 +226,9 @@ module dnr_seq_strip (
     end
   end
 
-  // count output rows one cycle late
-  logic pix_row_seen;
-  logic hid_row_seen;
+  // count output rows; each row's end arrives one cycle late from a
+  // register beside the output ports
   logic rows_clk;
-  logic row_seen_clk;
-
-  dnr_clock_gate u_gate_row_seen (
-    .clk     (clk),
-    .en      (rst || pix_out_row || hid_out_row || pix_row_seen || hid_row_seen),
-    .test_en (scan_en),
-    .gclk    (row_seen_clk)
-  );
-
-  always_ff @(posedge row_seen_clk) begin
-    if (rst) begin
-      pix_row_seen <= 1'b0;
-      hid_row_seen <= 1'b0;
-    end else begin
-      pix_row_seen <= pix_out_row;
-      hid_row_seen <= hid_out_row;
-    end
-  end
 
   // The counts clear at the end of each strip rather than at the start,
   // which comes from the port pins.

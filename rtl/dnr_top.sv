@@ -67,7 +67,6 @@ module dnr_top (
   dnr_reset_sync u_rst (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
     .stop      (core_stop),
     .rst       (core_rst)
   );
@@ -75,7 +74,6 @@ module dnr_top (
   dnr_reset_sync u_prst (
     .clk       (pclk),
     .rst_n     (presetn),
-    .test_mode (test_mode),
     .stop      (),
     .rst       (apb_rst)
   );
@@ -315,6 +313,21 @@ module dnr_top (
   assign pix_out_row = m_pix_tvalid && m_pix_tready && m_pix_tlast;
   assign hid_out_row = m_hid_tvalid && m_hid_tready && m_hid_tlast;
 
+  // Mark each row's last output beat in a register beside the output buffers,
+  // so that the handshake at the port pins reaches nothing further away.
+  logic pix_row_seen;
+  logic hid_row_seen;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      pix_row_seen <= 1'b0;
+      hid_row_seen <= 1'b0;
+    end else begin
+      pix_row_seen <= pix_out_row;
+      hid_row_seen <= hid_out_row;
+    end
+  end
+
   // sequence strips and phases
   logic         armed;
   logic         busy;
@@ -374,8 +387,8 @@ module dnr_top (
     .pix_transfer       (pix_transfer),
     .hid_transfer       (hid_transfer),
     .mv_transfer        (mv_transfer),
-    .pix_out_row        (pix_out_row),
-    .hid_out_row        (hid_out_row),
+    .pix_row_seen       (pix_row_seen),
+    .hid_row_seen       (hid_row_seen),
     .pix_in_valid       (pix_in_valid),
     .pix_framing        (pix_framing),
     .hid_framing        (hid_framing),
