@@ -25,19 +25,18 @@ foreach inst [$block getInsts] {
   if {[string match DFFHQN* [$master getName]]} { incr flops }
 }
 set placed_area [expr {($cell_area + $flops * $scan_flop_area) * (1 + $layout_growth)}]
-set core_area [expr {$placed_area / $utilization}]
 
-# core outline, an even number of rows high
+# frozen core outline, on the row and site grid
 foreach lib [[ord::get_db] getLibs] {
   set row_site [$lib findSite $site]
   if {$row_site ne "NULL"} break
 }
 set row_height [expr {double([$row_site getHeight]) / $dbu}]
 set site_width [expr {double([$row_site getWidth]) / $dbu}]
-set rows [expr {2 * round(sqrt($core_area * $aspect) / $row_height / 2)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
+set rows [expr {round($core_height / $row_height)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || $rows % 2 || abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6} {
+  error "floorplan: core $core_width x $core_height um is off the row and site grid"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: %d cells of %.1f um2, %d flops, expected placed area %.1f um2" \

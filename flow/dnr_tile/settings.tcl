@@ -7,13 +7,16 @@ set flavours {R L SL}
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 
 # floorplan
-# The core holds the synthesized cells, the larger scan flops and the growth
-# from taps, tree, repair and hold buffers at the given utilization. Height
-# over width of the core is the aspect.
+# The outline is frozen with the RTL, at the target utilization of the routed
+# tile's cells. The growth from the synthesized cells with scan flops to the
+# routed cells was measured then, and bounds the placed utilization. The die
+# width stays 0.006 um over a multiple of the M5 pitch, as before the freeze,
+# so that the north pins of a mirrored tile land on the top's tracks.
 set utilization 0.68
 set scan_flop_area 0.073
-set layout_growth 0.15
-set aspect 1.6
+set layout_growth 0.10
+set core_width 47.142
+set core_height 75.600
 set core_margin 1.08
 set tap_distance 25
 

@@ -65,14 +65,11 @@ lassign [outline [dict get $tiles 0]] tile_width tile_height
 lassign [outline [dict get $banks u_linebuf 0]] wide_width wide_height
 lassign [outline [dict get $banks u_warp 0]] narrow_width narrow_height
 
-# core area from the expected placed area
+# expected placed areas
 set placed_area [expr {($cell_area + $flops * $scan_flop_area) * (1 + $layout_growth)}]
 set tile_area [expr {16 * $tile_width * $tile_height}]
 set memory_area [expr {11 * $wide_width * $wide_height + 8 * $narrow_width * $narrow_height}]
 set keepout_area [expr {$keepout_size * $keepout_size}]
-set core_area [expr {($placed_area + $tile_area + $memory_area) / $utilization + $keepout_area}]
-set core_height [expr {sqrt($core_area * $aspect)}]
-set core_width [expr {$core_area / $core_height}]
 puts [format "floorplan: %d cells of %.1f um2, %d flops, expected placed area %.1f um2" \
   $cells $cell_area $flops $placed_area]
 puts [format "floorplan: tiles %.1f um2 (%.3f x %.3f um each), memories %.1f um2" \
@@ -88,24 +85,20 @@ set field_height [expr {3 * $tile_height + 2 * $tile_channel}]
 set need_width [expr {$band_width + $hub_width + $field_width + $field_east_margin}]
 set need_height [expr {max($field_height + $field_north_margin, 3 * $wide_height)}]
 
-# The die grows where the field does not fit, and the tile outline that would
-# fit at the target is reported.
+# The frozen core must hold the field and the memory columns.
 if {$need_width > $core_width || $need_height > $core_height} {
-  set fit_width [expr {($core_width - $band_width - $hub_width - $field_east_margin - 5 * $tile_channel) / 6}]
-  set fit_height [expr {$tile_width * $tile_height / $fit_width}]
-  puts [format "floorplan: the field needs %.1f x %.1f um, the core at %.0f%% is %.1f x %.1f um" \
-    $need_width $need_height [expr {100 * $utilization}] $core_width $core_height]
-  puts [format "floorplan: a tile of %.1f x %.1f um (height over width %.2f) would fit" \
-    $fit_width $fit_height [expr {$fit_height / $fit_width}]]
-  set core_height [expr {max($core_height, $need_height, $need_width * $aspect)}]
-  set core_width [expr {$core_height / $aspect}]
+  error [format "floorplan: the field needs %.1f x %.1f um, the core is %.1f x %.1f um" \
+    $need_width $need_height $core_width $core_height]
 }
+puts [format "floorplan: %.0f%% of the core less the keep-out expected" \
+  [expr {100 * ($placed_area + $tile_area + $memory_area) / ($core_width * $core_height - $keepout_area)}]]
 
 # die, core and rows
 # The core is a whole number of 8-row steps high, on the grid that keeps both
 # rows and M4 tracks in step with the memories' pins.
-set core_width [snap [expr {$core_width + 0.431}] 0.432]
-set core_height [snap [expr {$core_height + 2.159}] 2.16]
+if {abs([snap $core_width 0.432] - $core_width) > 1e-6 || abs([snap $core_height 2.16] - $core_height) > 1e-6} {
+  error "floorplan: core $core_width x $core_height um is off the grid"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

@@ -17,11 +17,15 @@ set macro_libs [concat $memory_libs [list $tile_views/dnr_tile_ss.lib]]
 
 # floorplan
 # The utilization counts cells, memories and tile outlines over the core less
-# the keep-out. Height over width of the core is the aspect.
+# the keep-out. The outline is frozen with the RTL, from the routed areas of
+# that time, and makes a die of exactly 2:1. The growth from the synthesized
+# cells with scan flops to the routed cells, taps and trunks was measured
+# then, and bounds the placed utilization.
 set utilization 0.62
-set aspect 0.5
+set core_width 548.640
+set core_height 272.160
 set scan_flop_area 0.073
-set layout_growth 0.15
+set layout_growth 0.69
 set core_margin 2.16
 set tap_distance 25
 set macro_halo 2.0
