@@ -14,8 +14,6 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # Scan shift is off in functional operation, so every flop takes its data
 # input and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
-# Test mode is off, so the resets pass their synchronizers.
-set_case_analysis 0 [get_ports test_mode]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -75,9 +73,10 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[19]}]
 
 # resets
 # rst_n and presetn are asynchronous. Each is clocked here only so that its
-# path to the first synchronizer stage is timed against the bounds below.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# path to the first synchronizer stage is timed against the bounds below,
+# which count from the pin, so the delays leave out the clock tree.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 # rst_n enters a synchronizer, so its path keeps a bound of one core clock
 # period and no hold check.
 set_max_delay 694 -ignore_clock_latency -from [get_ports rst_n]

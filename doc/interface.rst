@@ -117,7 +117,7 @@ Ports
      - in
      - 1
      -
-     - Scan shift enable and test mode, low in functional operation
+     - Scan shift enable and test mode, low in functional operation. ``test_mode`` is reserved and reaches no logic
    * - ``scan_in``, ``scan_out``
      - in, out
      - 20

@@ -78,10 +78,12 @@ Modes
    * - scan shift
      - 1
      - 1
-     - chains shift at 100 MHz; the resets go past their synchronizers
+     - chains shift at 100 MHz
 
-Both levels hold ``scan_en`` (the tile has no ``test_mode``) by case analysis
-in the sign-off SDCs. The layout steps read the functional SDC and release
+Both levels hold ``scan_en`` by case analysis in the sign-off SDCs. The
+resets are synchronous and their synchronizer stages are scan flops, so the
+chains set them in test and ``test_mode`` selects nothing in this design. It
+reaches no cell and takes no constraint. The layout steps read the functional SDC and release
 ``scan_en``, so that the shift paths between scan flops are timed and
 repaired in the same session as the functional paths.
 
@@ -137,10 +139,13 @@ Asynchronous paths
 ------------------
 
 ``rst_n`` and ``presetn`` are asynchronous and enter synchronizers. Each is
-clocked by its own domain with an input delay of 0, bounded by
-``set_max_delay -ignore_clock_latency`` to one period of that clock (694 ps
-and 10,000 ps), and has no hold check. In scan shift ``test_mode`` takes the
-resets past their synchronizers, and they are timed as ordinary inputs.
+clocked by its own domain with an input delay of 0 at the pin, so the clock
+tree does not count, bounded by ``set_max_delay -ignore_clock_latency`` to one
+period of that clock (694 ps and 10,000 ps), and has no hold check. In scan
+shift they are timed as ordinary inputs. Because the layout steps read only
+the functional SDC, they keep the shift mode's hold checks on ``rst_n`` and
+``presetn`` with a minimum delay of 40 ps from each pin to the first
+synchronizer stage.
 
 Every crossing between ``clk`` and ``pclk`` passes a handshake or a
 synchronizer. Its data path is bounded to one core clock period (694 ps) in

@@ -2,38 +2,20 @@
 
 # Constraints of a flow session
 # Shift paths are timed too, so scan_en is left free and they get their
-# repairs. Synthesis merges the test-mode reset muxes into the next-state
-# logic of about 700 registers, where case analysis no longer cuts the reset
-# input's paths. They miss by far and would stop the repair, so the flow cuts
-# them at the gates that test_mode enters and leaves them to sign-off.
+# repairs.
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   unset_case_analysis [get_ports scan_en]
-  set nets [list [[[ord::get_db_block] findBTerm test_mode] getNet]]
-  set gates {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-          lappend nets [$output getNet]
-        } else {
-          lappend gates [sta::db_to_sta_pin $output]
-        }
-      }
-    }
-  }
-  if {[llength $gates]} {
-    set_false_path -from [get_ports rst_n] -through $gates
-  }
-  puts "constraints: reset paths through [llength $gates] test-mode gates left to sign-off"
 
-  # The reset input keeps its hold check in scan shift, which the flow does
-  # not time, so its hold exception is taken back here.
-  unset_path_exceptions -hold -from [get_ports rst_n]
+  # The reset inputs keep their hold checks in scan shift, which the flow
+  # does not time. There they count from the registers' mean clock arrival,
+  # and a first synchronizer stage may be clocked up to 30 ps after that, so
+  # the flow keeps at least 40 ps from each pin, which covers the hold
+  # uncertainty.
+  foreach reset {rst_n presetn} {
+    unset_path_exceptions -hold -from [get_ports $reset]
+    set_min_delay 40 -ignore_clock_latency -from [get_ports $reset]
+  }
 }
 
 # Input ports whose net meets a cell other than a buffer or inverter
