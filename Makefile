@@ -46,12 +46,13 @@ SDC_dnr_top := constraints/dnr_top_func.sdc
 LIBS_dnr_top := $(TILE)/views/dnr_tile_ss.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
-TOP_HELPERS := $(filter-out %/floorplan.tcl %/place.tcl,$(wildcard flow/dnr_top/*.tcl))
+TOP_HELPERS := $(filter-out %/floorplan.tcl %/place.tcl %/views.tcl,$(wildcard flow/dnr_top/*.tcl))
 FLOORPLAN_dnr_top := $(TILE_VIEWS) flow/common/scan.tcl $(TOP_HELPERS)
 PLACE_dnr_top := $(TILE_VIEWS) flow/common/scan.tcl $(TOP_HELPERS)
 -include flow/dnr_top/dnr_top.mk
 -include flow/dnr_top/backend.mk
 include tools/equiv.mk
+include tools/flat.mk
 
 top: top-place
 top-synth: $(TOP)/1_synth.v
@@ -113,6 +114,35 @@ $(TILE)/views/dnr_tile.lef: $(TILE)/stamps/views
 $(TILE)/views/dnr_tile_%.lib: $(TILE)/stamps/views
 	@echo "timing view: dnr_tile $*"
 	@$(call layout,dnr_tile,views,views_$*,CORNER=$$(echo $* | tr a-z A-Z) VIEW_SOURCE=$(TILE_VIEW_SOURCE).odb)
+
+# top views, one session each
+TOP_VIEWS := $(TOP)/views/dnr_top.lef $(foreach corner,ss tt ff,$(TOP)/views/dnr_top_$(corner).lib)
+
+$(TOP)/stamps/views: $(TOP)/6_final.odb FORCE
+	$(call stamp,$(@D)/final flow/dnr_top/views.tcl $(TILE_VIEWS) $(call common,dnr_top))
+
+$(TOP)/views/dnr_top.lef: $(TOP)/stamps/views
+	@echo "abstract: dnr_top"
+	@$(call layout,dnr_top,views,views_lef,CORNER=LEF)
+
+$(TOP)/views/dnr_top_%.lib: $(TOP)/stamps/views
+	@echo "timing view: dnr_top $*"
+	@$(call layout,dnr_top,views,views_$*,CORNER=$$(echo $* | tr a-z A-Z))
+
+# hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+.PHONY: views
+views: $(TILE_VIEWS) $(TILE)/6_final.gds $(TOP_VIEWS) $(TOP)/6_final.gds
+	@rm -rf $(HANDOFF)
+	@for level in dnr_tile dnr_top; do \
+		mkdir -p $(HANDOFF)/$$level; \
+		cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+		cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
+		cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+		cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level\_*.lib $(HANDOFF)/$$level/; \
+		cp constraints/$$level\_func.sdc constraints/$$level\_shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@ls -l $(HANDOFF)/*
 
 clean:
 	rm -rf $(TILE) $(TOP)

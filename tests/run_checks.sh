@@ -70,6 +70,12 @@ run_step top-flow make top top-gds
 run_step tile-routed python3 scripts/flow_gate.py dnr_tile
 run_step top-routed python3 scripts/flow_gate.py dnr_top
 
+# flat timing of the final top with its tiles, and three inputs that must fail for their fault
+run_step flat-timing make flat-timing
+run_step flat-timing-case-blackbox expect_failure '^FAIL flat ss func tile cells:' make flat-timing-case-blackbox
+run_step flat-timing-case-truncated expect_failure '^FAIL flat ss func parasitics:' make flat-timing-case-truncated
+run_step flat-timing-case-tight expect_failure '^FAIL flat ss func setup:' make flat-timing-case-tight
+
 # constraints and taps on the placed databases
 run_step tile-early signoff run signoff/dnr_tile.toml --early build/dnr_tile/3_place.def --out build/checks/signoff/dnr_tile.early
 run_step top-early signoff run signoff/dnr_top.toml --early build/dnr_top/3_place.def --out build/checks/signoff/dnr_top.early
