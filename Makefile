@@ -144,6 +144,19 @@ views: $(TILE_VIEWS) $(TILE)/6_final.gds $(TOP_VIEWS) $(TOP)/6_final.gds
 	done
 	@ls -l $(HANDOFF)/*
 
+# Rebuild every level to GDS, then run sign-off on each and the project's own
+# checks. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) tile top top-gds views || status=1; \
+	signoff run signoff/dnr_tile.toml || status=1; \
+	signoff run signoff/dnr_top.toml || status=1; \
+	$(MAKE) -k flat-timing power-figures tile-scan top-scan reset-check tile-mix top-mix || status=1; \
+	python3 scripts/check_floorplan.py dnr_tile --def $(TILE)/6_final.def || status=1; \
+	python3 scripts/check_floorplan.py dnr_top --def $(TOP)/6_final.def || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(TILE) $(TOP)
 

@@ -290,6 +290,14 @@ than 3,000 flops or crosses a clock domain.
 A chain that would end on the first stage of a synchronizer starts with that
 flop instead.
 
+No chain passes from a tile's flops to the top's or back. A tile's chain
+enters from its ``scan_in`` port and leaves through a buffer to its
+``scan_out`` port, and the tester's input and output budgets in scan shift
+cover the skew between the tile's clock and the port. A lockup latch at a
+crossing between a tile and the top would therefore have nothing to separate,
+and the chains have none. Sign-off times the shift paths at the ports with
+those budgets.
+
 Checks
 ------
 

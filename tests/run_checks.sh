@@ -61,8 +61,8 @@ run_step model-schedule python3 model/check_schedule.py
 # function at both levels
 # The tile is tested where it stands, by the top's bench, so its function run
 # draws its mutants from the tile's RTL.
-run_step top-function signoff run signoff/dnr_top.toml --only lock,design,bench,mutants -j 4 --out build/checks/signoff/dnr_top.function
-run_step tile-function signoff run signoff/dnr_tile.toml --only lock,design,bench,mutants -j 4 --out build/checks/signoff/dnr_tile.function
+run_step top-function signoff run signoff/dnr_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/checks/signoff/dnr_top.function
+run_step tile-function signoff run signoff/dnr_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/checks/signoff/dnr_tile.function
 
 # layout at full size, through detailed routing
 run_step tile-flow make tile
