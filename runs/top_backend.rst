@@ -230,28 +230,56 @@ that.
 Sign-off
 --------
 
-On the previous layout the timing run failed slack and electrical and
-passed clocks. Setup at SS missed by 437 ps and at TT by 145 ps, on the
-reset paths described above alone (701 and 539 endpoints); the worst other
-path missed by 26.6 ps. Hold passed in the functional mode (+19.4 ps at SS,
-+4.5 ps at FF) and missed by 21 ps in scan shift, on ``rst_n`` into the
-first stage of its synchronizer, where the shift constraints keep a hold
-check. One input, ``s_pix_tdata[9]``, met logic with no buffer between, since
-placement had left a gate on the port's net. The flow now times that hold
-check and gives such inputs a buffer, which the final layout has.
+The timing run on an earlier layout failed slack and electrical and passed
+clocks. Setup at SS missed by 437 ps and at TT by 145 ps, on the reset paths
+described above alone (701 and 539 endpoints); the worst other path missed
+by 26.6 ps. Hold passed in the functional mode (+19.4 ps at SS, +4.5 ps at
+FF) and missed by 21 ps in scan shift, on ``rst_n`` into the first stage of
+its synchronizer, where the shift constraints keep a hold check. One input,
+``s_pix_tdata[9]``, met logic with no buffer between, since placement had
+left a gate on the port's net. The flow now times that hold check and gives
+such inputs a buffer.
+
+The whole run on the next layout took 90 minutes and passed 20 checks,
+among them placement, macros, grid, routing, DRC, LVS, clocks, electrical,
+corners, sdc, constrained, exceptions, mutants, bench and levels. Routing
+found no violation, open or short, DRC ran on 314 of the die's 1,568
+windows and found nothing beyond 176,405 markers in the 13 rules that stock
+blocks break too, and LVS traced every pin with the memories as black boxes.
+Hold passed in every mode and corner (+7.6 ps at worst), and so did scan
+shift. Sign-off's own figures were 54,821 placed cells of 7,958 um2, 62.6%
+utilization, 802 mm of signal wire, an insertion delay of 517 ps at SS, 55 ps
+of skew between registers, port registers within 25.5 ps of the mean and a
+clock slew of 32.5 ps at TT.
+
+The port buffer of that layout was named after its port, brackets and all,
+and sign-off could not match the instance to its parasitics, so parasitics,
+power and IR drop failed on it. The buffers' names now leave the brackets
+out.
 
 What failed
 -----------
 
-- The reset paths through the test-mode muxes miss setup at SS and TT in
-  sign-off. This is a fault of the netlist and constraints, not of the
-  layout: either synthesis keeps the mux as a cell of its own, so that
-  case analysis on ``test_mode`` cuts it, or the functional constraints
-  cut the reset's paths through it with a written reason.
-- ``m_pix_tready`` and ``m_hid_tready``, inputs on the east edge with a
-  budget of 312 ps, reach the clock gate ``u_seq.u_strip.u_gate_row_seen``
-  in the hub strip, about 350 um away, and the gate is clocked 155 ps before
-  the mean arrival. The path misses by 19.7 ps in the flow and missed by
-  26.6 ps in sign-off. A register at the output stage would cure it.
-- The flow cuts the reset paths above in its own sessions only. Sign-off
-  still times them.
+- ``slack``: the reset paths through the test-mode muxes miss setup at SS
+  (-506 ps, 703 endpoints), TT (-182 ps) and FF (-4 ps). This is a fault of
+  the netlist and constraints, not of the layout. Either synthesis keeps the
+  mux as a cell of its own, so that case analysis on ``test_mode`` cuts it,
+  or the functional constraints cut the reset's paths through it with a
+  written reason. The flow cuts them in its own sessions only.
+- ``slack``: ``m_pix_tready`` and ``m_hid_tready``, inputs on the east edge
+  with a budget of 312 ps, reach the clock gate
+  ``u_seq.u_strip.u_gate_row_seen`` in the hub strip, about 350 um away,
+  and the gate is clocked 155 ps before the mean arrival. The path misses by
+  19.7 ps in the flow and missed by 26.6 ps in sign-off. A register at the
+  output stage would cure it.
+- ``equiv`` and ``rtl``: the 16 tiles' ``scan_in`` pins differ from the
+  netlist and the RTL, because the scan chains join them to the top's
+  ``scan_in`` ports after synthesis. The ``[[inserted]]`` entry names the
+  ports only. ``rtl`` then leaves 327 registers undecided.
+- ``structure`` (26 unread inputs such as ``apb_paddr[1:0]`` and
+  ``apb_pprot``), ``crossings`` (881 crossings with no entry), ``gatesim``
+  (the reset test on the synthesized netlist runs into its watchdog with
+  seed 2) and ``record`` (no row in ``runs/signoff.csv``) depend on the RTL
+  and the configuration, not on the layout.
+- Flat timing across the tiles was not run here. The tiles' own flops sit
+  within 2 ps of the registers' mean arrival by their timing views.
