@@ -6,6 +6,7 @@ module dnr_tb_sink #(
 ) (
   input  logic             clk,
   input  logic             exempt,
+  input  logic             before_reset,
   input  logic [WIDTH-1:0] tdata,
   input  logic             tvalid,
   input  logic             tlast,
@@ -49,7 +50,9 @@ module dnr_tb_sink #(
         report($sformatf("changed a stalled beat from %h to %h", held_beat, {tdata, tlast, tuser}));
       end
     end
-    if (tvalid === 1'b1 && tready) begin
+    // Leave out handshakes before the power-up reset takes hold, which the
+    // output check skips too, so that limit counts strip beats alone.
+    if (tvalid === 1'b1 && tready && !before_reset) begin
       transfers++;
     end
     held = !exempt && tvalid === 1'b1 && !tready;

@@ -214,23 +214,25 @@ module dnr_top_tb;
   );
 
   dnr_tb_sink #(.WIDTH(16), .NAME("m_pix")) pix_sink (
-    .clk    (clk),
-    .exempt (reset_exempt),
-    .tdata  (m_pix_tdata),
-    .tvalid (m_pix_tvalid),
-    .tlast  (m_pix_tlast),
-    .tuser  (m_pix_tuser),
-    .tready (m_pix_tready)
+    .clk          (clk),
+    .exempt       (reset_exempt),
+    .before_reset (before_reset),
+    .tdata        (m_pix_tdata),
+    .tvalid       (m_pix_tvalid),
+    .tlast        (m_pix_tlast),
+    .tuser        (m_pix_tuser),
+    .tready       (m_pix_tready)
   );
 
   dnr_tb_sink #(.WIDTH(64), .NAME("m_hid")) hid_sink (
-    .clk    (clk),
-    .exempt (reset_exempt),
-    .tdata  (m_hid_tdata),
-    .tvalid (m_hid_tvalid),
-    .tlast  (m_hid_tlast),
-    .tuser  (m_hid_tuser),
-    .tready (m_hid_tready)
+    .clk          (clk),
+    .exempt       (reset_exempt),
+    .before_reset (before_reset),
+    .tdata        (m_hid_tdata),
+    .tvalid       (m_hid_tvalid),
+    .tlast        (m_hid_tlast),
+    .tuser        (m_hid_tuser),
+    .tready       (m_hid_tready)
   );
 
   dnr_tb_apb apb (
