@@ -333,9 +333,10 @@ control registers take a synchronous one. Register groups sit behind
 Floorplan and budgets
 ---------------------
 
-The outlines are sized from the expected placed area: the synthesized cells,
-0.073 um2 more for each scan flop, and 15% for the clock tree, repair, hold
-buffers and taps.
+The outlines were first sized from the expected placed area: the
+synthesized cells, 0.073 um2 more for each scan flop, and 15% for the clock
+tree, repair, hold buffers and taps. They are now frozen with the RTL (see
+RTL freeze below).
 
 .. list-table::
    :header-rows: 1
@@ -343,9 +344,12 @@ buffers and taps.
    * - Figure
      - Tile
      - Top
-   * - Outline (um)
-     - 50.598 x 79.380, 1.6 times taller than wide
-     - 550.800 x 278.640, 2:1
+   * - Core (um)
+     - 47.142 x 75.600
+     - 548.640 x 272.160
+   * - Die (um)
+     - 49.302 x 77.760, 3,833.7 um2
+     - 552.960 x 276.480, 152,883.4 um2, 2:1
    * - Utilization target
      - 68%
      - 62%, less the 45 x 45 um keep-out
@@ -356,7 +360,7 @@ buffers and taps.
      - 1.5% a rail
      - 1.5% a rail, 3 mW for each SRAM
    * - Clock
-     - 0.694 ns, insertion 238 ps at SS
+     - 0.694 ns, insertion 229 ps at SS
      - 0.694 ns (``clk``), 10 ns (``pclk``)
 
 The 3% static drop that each rail may lose is shared between the levels,
@@ -367,3 +371,65 @@ weight chain runs as a serpentine through the field, so every hop but the
 one around the keep-out crosses a single channel. The tile's port budgets
 leave the top 147 ps for the chain hop, enough for the 110 um detour around
 the keep-out, and 360 ps of the 694 ps for the wires from the hub.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. A later
+change to ``rtl/`` needs a reason from a sign-off report, the design review
+or a failing test, and the run record that gives it. The last changes before
+the freeze came from the first whole sign-off runs of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``dnr_reset_sync`` lost its test-mode bypass, and ``test_mode`` reaches
+       no logic
+     - Synthesis merged the bypass muxes into the next-state logic of 703
+       registers, where case analysis on ``test_mode`` did not cut them, and
+       sign-off timed ``rst_n`` through them (setup -506 ps at SS). The
+       synchronizer's stages are scan flops, so the chains set the reset in
+       test without a bypass.
+   * - The row-end events of ``m_pix`` and ``m_hid`` are registered beside
+       the output buffers, in place of a register behind a clock gate in
+       ``dnr_seq_strip``
+     - ``m_pix_tready`` reached that gate in the hub, 350 um from the east
+       edge, and missed setup by 19.7 ps in the flow. The strip counters see
+       each row end in the same cycle as before.
+
+The outline is derived from the routed areas of the layouts made just
+before the freeze. The tile's routed cells took 2,431 um2, so a core of
+3,575 um2 holds them at 68%. The core is 280 rows (75.600 um) high, as near
+the former 1.6 aspect as the rows allow, and 873 sites (47.142 um) wide,
+which keeps the die width 0.006 um over a multiple of the M5 pitch, so that
+the north pins of a mirrored tile stay on the top's tracks. The top's own
+routed cells took 8,576 um2, the sixteen tile outlines 61,340 um2 and the
+memories 21,067 um2, so 62% asks for a core of 148,770 um2 with the keep-out.
+The core is 126 steps of 2.16 um (272.160 um) high and 1,270 steps of
+0.432 um (548.640 um) wide, which with the 2.16 um margins gives a die of
+exactly 2:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Die (um)
+     - Die area (um2)
+     - Routed utilization
+   * - ``dnr_tile``
+     - 47.142 x 75.600
+     - 49.302 x 77.760
+     - 3,833.7
+     - 67.6%
+   * - ``dnr_top``
+     - 548.640 x 272.160
+     - 552.960 x 276.480
+     - 152,883.4
+     - 61.7%, less the keep-out
+
+The routed utilizations are those of ``scripts/check_floorplan.py`` on the
+final layouts of the freeze (``runs/freeze.rst``).
+

@@ -17,22 +17,30 @@ The picture shows the routed top (`build/dnr_top/6_final.def`), drawn by `make r
 ## Targets and results
 
 Each figure names the run that made it; the run records are in `runs/`.
+Both levels are built from the frozen RTL and outline (`runs/freeze.rst`).
 The tile `dnr_tile` is signed off (SIGNOFF PASS, recorded in
-`runs/signoff.csv`). The top `dnr_top` is routed but **not signed off**:
-the items still open stand in `signoff/pending`.
+`runs/signoff.csv`). The items still open stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.694 ns at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty | tile: +23.2 ps setup, +6.6 ps hold (sign-off); top routed: -19.7 ps setup, TNS -32.1 ps, +7.6 ps hold (flow); placed with ideal clocks: tile +19.2 ps, top +26.9 ps, TNS 0 | `runs/tile_backend.rst`, `runs/top_backend.rst` |
+| Core clock | 0.694 ns at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty | tile +23.9 ps setup, +5.7 ps hold (sign-off); top +26.3 ps setup, +8.6 ps hold (flow), every sign-off timing item met; flat across both levels +6.8 ps setup at SS, +5.6 ps hold at FF | tile and top sign-off, `make flat-timing` |
 | Throughput | at most 40 cycles a pixel | 39.69 (bench `workload`, 5,080 cycles a row) | sign-off bench |
-| Cells | 14,500 a tile, 33,000 top, about 265,000 placed | tile 13,687 synthesized, 14,534 placed; top 25,842 synthesized (35 blocks and macros), 44,257 placed; 276,801 placed in all | `runs/trial_synthesis.rst` |
+| Cells | 14,500 a tile, 33,000 top, about 265,000 placed | tile 13,687 synthesized, 15,614 routed; top 25,769 synthesized, 54,494 routed; 304,318 routed in all | `runs/freeze.rst`, cell-mix check |
 | MAC lanes | 8 to 16 | 16 (`LANES`) | `runs/trial_synthesis.rst` |
-| Utilization | tile 68%, top 62%, channels at most 10 um | tile 65.0% routed (open); top 62.7% placed, 63% routed; channels 9.978 and 9.996 um | floorplan check, tile sign-off |
-| Die | 2:1, wider than tall | 550.800 x 278.640 um; tile 50.598 x 79.380 um | `doc/floorplan.rst` |
-| SLVT share | at most 28% of cells | tile 19.6% routed; top 13.4% placed | cell-mix check |
-| Clock gating | at least 95% of flops | tile 99.0%; top 98.0% | cell-mix check |
+| Utilization | tile 68%, top 62%, channels at most 10 um | tile 67.6%, top 61.7% (routed); channels 9.978 and 9.984 um | floorplan check on the final layouts |
+| Die | 2:1, wider than tall | 552.960 x 276.480 um (152,883 um2); tile 49.302 x 77.760 um | `doc/plan.rst`, RTL freeze |
+| SLVT share | at most 28% of cells | tile 20.8%, top 14.1%, 19.6% in all | cell-mix check |
+| Clock gating | at least 95% of flops | tile 99.0%, top 98.0%, 98.8% in all | cell-mix check |
 | Static IR drop | 1.5% a level | tile 0.38% (sign-off, workload activity) | tile sign-off |
-| Power | idle at most 15%, half rate at most 60% of full load | tile 7.46 mW at TT in the workload (sign-off); ratios not measured yet (open) | tile sign-off |
+| Power | idle at most 15%, half rate at most 60% of full load | tile 7.06 mW at TT in the workload (sign-off) | tile sign-off |
+| Coverage | at least 90% of lines and branches | 98.2% of lines, 96.2% of branches (tile sign-off) | sign-off coverage |
+
+## RTL freeze
+
+The RTL is frozen from this commit on, with the outline above (derived in
+`doc/plan.rst`, section RTL freeze). A later change to `rtl/` needs a reason
+from a sign-off report, the design review or a failing test, and coverage
+runs in CI from here on.
 
 ## Using the repository
 
@@ -45,7 +53,10 @@ committed files into `build/`.
 | Command | What it does |
 |---|---|
 | `make check` | the project's checks, as CI runs them (`tests/run_checks.sh`) |
-| `make tile`, `make top` | each level through its last stage, with views and pictures |
+| `make tile`, `make top top-gds` | each level through its last stage, with views, pictures and GDS |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/handoff/` |
+| `make flat-timing` | timing of the top with its tiles flat, at SS and FF in both modes |
+| `make signoff` | both levels rebuilt to GDS, sign-off of each and the project's own checks |
 | `make tile-equiv`, `make top-equiv` | equivalence of each level's last netlist with the RTL |
 | `signoff run signoff/NAME.toml` | the sign-off of one level (`dnr_tile` first, then `dnr_top`) |
 
