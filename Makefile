@@ -53,6 +53,7 @@ PLACE_dnr_top := $(TILE_VIEWS) flow/common/scan.tcl $(TOP_HELPERS)
 -include flow/dnr_top/backend.mk
 include tools/equiv.mk
 include tools/flat.mk
+include tools/power.mk
 
 top: top-place
 top-synth: $(TOP)/1_synth.v
@@ -153,6 +154,10 @@ signoff:
 	signoff run signoff/dnr_tile.toml || status=1; \
 	signoff run signoff/dnr_top.toml || status=1; \
 	$(MAKE) -k flat-timing power-figures tile-scan top-scan reset-check tile-mix top-mix || status=1; \
+	$(MAKE) power-map || status=1; \
+	for case in power-case-window power-map-case-tiles; do \
+		if $(MAKE) $$case; then echo "FAIL $$case passed"; status=1; else echo "PASS $$case failed as it must"; fi; \
+	done; \
 	python3 scripts/check_floorplan.py dnr_tile --def $(TILE)/6_final.def || status=1; \
 	python3 scripts/check_floorplan.py dnr_top --def $(TOP)/6_final.def || status=1; \
 	exit $$status

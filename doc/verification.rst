@@ -35,6 +35,19 @@ a simulation past its time limit) fails. Outputs go to ``build/checks/``.
    * - ``top-mix``
      - DEF of the top's last database, and the tile's
      - the same limits, for the top alone and with its 16 tiles
+   * - ``flat-timing``
+     - final netlists and SPEF of the top and the tile, both SDCs
+     - setup and hold met at SS and FF in both modes, with every tile copy
+       linked to its gates and every loaded net annotated
+   * - ``power-figures``
+     - final netlists and SPEF, activity of the ``workload``, ``idle`` and
+       ``halfrate`` runs on those netlists
+     - idle standard-cell power at most 15% and half rate at most 60% of
+       full load, at TT
+   * - ``power-map``
+     - instance power of the full-load run, final DEFs of both levels
+     - the keep-out sits where the tile field runs within 90% of its
+       hottest, over a 150 um window
 
 The last database is the routed one (``6_final``) once it exists and the
 placed one (``3_place``) before. The top reads the tile netlist of the same

@@ -54,3 +54,18 @@ tile-mix: $(TILE_CHECK_DB)
 top-mix: $(TOP_CHECK_DB) $(TILE_CHECK_DB)
 	@python3 scripts/cell_mix.py dnr_top --def $(TOP)/$(TOP_CHECK_SOURCE).def \
 		--tile-def $(TILE)/$(TILE_VIEW_SOURCE).def
+
+# keep-out against the power map of the full-load run
+POWER_MAP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(TILE)/views/dnr_tile.lef
+power_map = python3 scripts/power_map.py --cells $(1) --top-def $(TOP)/6_final.def \
+	--tile-def $(TILE)/6_final.def --lef $(POWER_MAP_LEFS)
+
+.PHONY: power-map power-map-case-tiles
+power-map:
+	@$(call power_map,$(POWER)/workload_cells.rpt)
+
+# a report without the tiles' cells must fail
+power-map-case-tiles:
+	@grep -v 'g_tile' $(POWER)/workload_cells.rpt > $(POWER)/case_no_tiles.rpt
+	@$(call power_map,$(POWER)/case_no_tiles.rpt)
