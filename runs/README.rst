@@ -119,3 +119,73 @@ this file give the causes and fixes.
      - 0
      - 0
      -
+   * - top sign-off, whole, before the freeze (``top_backend.rst``)
+     - f7f7198
+     - top
+     - sign-off: FAIL
+     - -505.7
+     - -242,700
+     - +7.6
+     - 0
+     - 0
+     - 7,958
+   * - first top with the frozen RTL (``freeze.rst``)
+     - 735859e
+     - top
+     - global routing, stopped
+     - -182.0
+     - -26,521.5
+     - +2.2
+     - 0
+     -
+     -
+   * - frozen tile (``freeze.rst``)
+     - e95ea68
+     - tile
+     - GDS
+     - +19.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 2,408
+   * - frozen top (``freeze.rst``)
+     - e95ea68
+     - top
+     - GDS
+     - +26.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,473
+   * - tile sign-off, whole, frozen (``dnr_tile_signoff.txt``)
+     - a2205dc
+     - tile
+     - sign-off: PASS
+     - +23.9
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 2,388
+   * - top sign-off, whole, frozen (``freeze.rst``)
+     - a2205dc
+     - top
+     - sign-off: FAIL (gatesim, bench fault)
+     - +28.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     -
+   * - top sign-off, whole, frozen, with ``--record`` (``dnr_top_signoff.txt``)
+     - e098490
+     - top
+     - sign-off: PASS
+     - +28.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 7,872

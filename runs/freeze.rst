@@ -141,3 +141,69 @@ Own checks on the frozen layouts
      - SLVT 20.8% of the tile's 15,614 cells, 14.1% of the top's 54,494,
        19.6% of 304,318 in all; 99.0% and 98.0% of flops gated, 98.8% in
        all
+   * - Power figures (``make power-figures``, TT, activity of the bench runs
+       on the final netlists)
+     - standard cells 153.4 mW at full load (top 17.7, tiles 135.7), idle
+       13.5 mW (8.8%), half rate 82.7 mW (53.9%); memories 76.4 mW beside,
+       from their typical-only views (an estimate)
+   * - Keep-out against the power map (``make power-map``)
+     - fails: 1,281 mW/mm2 over the 150 um window on the keep-out, 62.7% of
+       the tile field's hottest window (2,044 mW/mm2 at 278, 2 um, on the
+       south row)
+
+The keep-out takes a whole tile slot, so about a third of the window on it
+holds no cell, and at full load the south row of tiles with the hub beside
+it runs hotter than the middle row. Over a 200 um window the keep-out reads
+80% of the field's hottest. Moving it to the south row is a floorplan change
+that this run did not make; it stands in ``signoff/pending`` under
+``power-map``.
+
+Sign-off
+--------
+
+The tile passed whole twice, at the frozen outline and then with the frozen
+RTL and bench (26 checks, ``dnr_tile_signoff.txt``). The first whole run of
+the frozen top failed two checks. ``gatesim`` ran into the watchdog in the
+resets run on the final netlist from seed 3::
+
+    fail final/test=resets: fails from seed3: BENCH FAIL, after: [  104101.000 ns]
+      FAIL in first strip's last m_pix beat held: watchdog: the run reached 150000 cycles
+
+From some random starts the output buffer shows ``tvalid`` in the first
+cycles after power-up, before the synchronized reset reaches it. The bench
+judged no output there, but its m_pix sink counted the handshake, so it held
+the strip's last beat for good. The RTL failed the same way from seeds 38
+and 39. The sinks now count only once the reset has taken hold. ``slack``
+failed only because every timing item passed while ``dnr_top:slack`` still
+stood in ``signoff/pending``.
+
+The second whole run (``dnr_top_signoff.txt``, recorded in ``signoff.csv``)
+gives SIGNOFF PASS with 29 checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dnr_tile``
+     - ``dnr_top``
+   * - Setup, SS
+     - +23.9 ps
+     - +28.2 ps (func), +6.84 ns (shift)
+   * - Hold, FF
+     - +5.7 ps
+     - +8.5 ps (func and shift)
+   * - Clock insertion at SS, skew
+     - 229 ps, 23.6 ps
+     - 482 ps, 39.0 ps
+   * - Static drop
+     - 0.38%
+     - 0.53%
+   * - Power at TT, workload
+     - 7.06 mW
+     - 261.7 mW with memories and tiles
+   * - Coverage, lines and branches
+     - 98.2%, 96.2%
+     - 99.7%, 99.0%
+   * - Router violations, DRC
+     - 0, 0
+     - 0, 0

@@ -18,12 +18,15 @@ The picture shows the routed top (`build/dnr_top/6_final.def`), drawn by `make r
 
 Each figure names the run that made it; the run records are in `runs/`.
 Both levels are built from the frozen RTL and outline (`runs/freeze.rst`).
-The tile `dnr_tile` is signed off (SIGNOFF PASS, recorded in
-`runs/signoff.csv`). The items still open stand in `signoff/pending`.
+The tile `dnr_tile` and the top `dnr_top` each give SIGNOFF PASS in a whole
+run of the sign-off command (`runs/dnr_tile_signoff.txt`,
+`runs/dnr_top_signoff.txt`, figures in `runs/signoff.csv`). One of the
+project's own checks is still open and stands in `signoff/pending`: the
+keep-out lies on a cooler part of the tile field than its hottest window.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.694 ns at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty | tile +23.9 ps setup, +5.7 ps hold (sign-off); top +26.3 ps setup, +8.6 ps hold (flow), every sign-off timing item met; flat across both levels +6.8 ps setup at SS, +5.6 ps hold at FF | tile and top sign-off, `make flat-timing` |
+| Core clock | 0.694 ns at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty | tile +23.9 ps setup, +5.7 ps hold; top +28.2 ps setup, +8.5 ps hold, both modes and all corners (sign-off); flat across both levels +6.8 ps setup at SS, +5.6 ps hold at FF | tile and top sign-off, `make flat-timing` |
 | Throughput | at most 40 cycles a pixel | 39.69 (bench `workload`, 5,080 cycles a row) | sign-off bench |
 | Cells | 14,500 a tile, 33,000 top, about 265,000 placed | tile 13,687 synthesized, 15,614 routed; top 25,769 synthesized, 54,494 routed; 304,318 routed in all | `runs/freeze.rst`, cell-mix check |
 | MAC lanes | 8 to 16 | 16 (`LANES`) | `runs/trial_synthesis.rst` |
@@ -31,9 +34,10 @@ The tile `dnr_tile` is signed off (SIGNOFF PASS, recorded in
 | Die | 2:1, wider than tall | 552.960 x 276.480 um (152,883 um2); tile 49.302 x 77.760 um | `doc/plan.rst`, RTL freeze |
 | SLVT share | at most 28% of cells | tile 20.8%, top 14.1%, 19.6% in all | cell-mix check |
 | Clock gating | at least 95% of flops | tile 99.0%, top 98.0%, 98.8% in all | cell-mix check |
-| Static IR drop | 1.5% a level | tile 0.38% (sign-off, workload activity) | tile sign-off |
-| Power | idle at most 15%, half rate at most 60% of full load | tile 7.06 mW at TT in the workload (sign-off) | tile sign-off |
-| Coverage | at least 90% of lines and branches | 98.2% of lines, 96.2% of branches (tile sign-off) | sign-off coverage |
+| Static IR drop | 1.5% a level | tile 0.38%, top 0.53% (sign-off, workload activity) | tile and top sign-off |
+| Power | idle at most 15%, half rate at most 60% of full load | standard cells at TT: 153.4 mW full load, idle 13.5 mW (8.8%), half rate 82.7 mW (53.9%); memories 76.4 mW beside, an estimate from typical-only views | `make power-figures` (`runs/freeze.rst`) |
+| Keep-out | where the die runs hottest, off centre in the tile field | row 2, column 3 of the field; its 150 um window reads 62.7% of the field's hottest at full load (open) | `make power-map` |
+| Coverage | at least 90% of lines and branches | top 99.7% of lines, 99.0% of branches; tile 98.2% of lines, 96.2% of branches | sign-off coverage |
 
 ## RTL freeze
 
