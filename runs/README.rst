@@ -172,7 +172,7 @@ this file give the causes and fixes.
    * - top sign-off, whole, frozen (``freeze.rst``)
      - a2205dc
      - top
-     - sign-off: FAIL (gatesim, bench fault)
+     - sign-off: FAIL (gatesim, bench fault), stopped before drc
      - +28.2
      - 0
      - +8.5

@@ -163,7 +163,8 @@ Sign-off
 
 The tile passed whole twice, at the frozen outline and then with the frozen
 RTL and bench (26 checks, ``dnr_tile_signoff.txt``). The first whole run of
-the frozen top failed two checks. ``gatesim`` ran into the watchdog in the
+the frozen top failed two checks, and was stopped once drc, macros, ir,
+clocks and routing were all that remained. ``gatesim`` ran into the watchdog in the
 resets run on the final netlist from seed 3::
 
     fail final/test=resets: fails from seed3: BENCH FAIL, after: [  104101.000 ns]
