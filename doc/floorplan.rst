@@ -46,6 +46,12 @@ keep-out, and it is held at 62%. The core is stepped up to whole multiples of
 The die is then 550.800 x 278.640 um. A trial placement with tiles of this
 outline came out at 62.6%.
 
+At RTL freeze the outlines were fixed from the routed areas instead (the
+plan, section RTL freeze). The tile is 49.302 x 77.760 um and the die
+552.960 x 276.480 um, with a core of 548.640 x 272.160 um. The slot pitch is
+then 59.280 x 87.744 um, the channels are 9.978 um between columns and
+9.984 um between rows, and the hub strip is 32.6 um wide.
+
 Tile outline
 ------------
 
@@ -58,9 +64,10 @@ margin of 10 um above row 1. A square tile cannot meet both: a tile of
 aspect (height over width) of 1.6 the tile's outline is 50.598 x 79.380 um,
 and the field fits the 62% core with a hub strip of 22.7 um.
 
-The aspect is a setting of the tile's flow. The tile's floorplan shapes its
-core with it, and the top takes the outline from the tile's abstract. When the field does not fit, the top's floorplan grows the die,
-says so in its log, and prints the tile outline that would fit.
+The tile's floorplan shapes its core from the settings of the tile's flow,
+and the top takes the outline from the tile's abstract. Since
+the freeze both cores are set in the flows' settings, and the top's
+floorplan stops when its core cannot hold the field.
 
 The slot pitch is the tile outline plus the channel, stepped down to the
 0.048 um pitch of the M4 and M5 tracks so that the tiles' pins stay on the
