@@ -155,7 +155,7 @@ signoff:
 	signoff run signoff/dnr_top.toml || status=1; \
 	$(MAKE) -k flat-timing power-figures tile-scan top-scan reset-check tile-mix top-mix || status=1; \
 	$(MAKE) power-map || status=1; \
-	for case in power-case-window power-map-case-tiles; do \
+	for case in power-case-window power-map-case-tiles power-map-case-east; do \
 		if $(MAKE) $$case; then echo "FAIL $$case passed"; status=1; else echo "PASS $$case failed as it must"; fi; \
 	done; \
 	python3 scripts/check_floorplan.py dnr_tile --def $(TILE)/6_final.def || status=1; \

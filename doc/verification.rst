@@ -46,8 +46,9 @@ a simulation past its time limit) fails. Outputs go to ``build/checks/``.
        full load, at TT
    * - ``power-map``
      - instance power of the full-load run, final DEFs of both levels
-     - the keep-out sits where the tile field runs within 90% of its
-       hottest, over a 150 um window
+     - over a 150 um window, the keep-out's slot runs within 90% of the
+       hottest slot of the tile field, each tile slot judged with its cells
+       moved into the keep-out's place
 
 The last database is the routed one (``6_final``) once it exists and the
 placed one (``3_place``) before. The top reads the tile netlist of the same

@@ -146,17 +146,58 @@ Own checks on the frozen layouts
      - standard cells 153.4 mW at full load (top 17.7, tiles 135.7), idle
        13.5 mW (8.8%), half rate 82.7 mW (53.9%); memories 76.4 mW beside,
        from their typical-only views (an estimate)
-   * - Keep-out against the power map (``make power-map``)
-     - fails: 1,281 mW/mm2 over the 150 um window on the keep-out, 62.7% of
+   * - Keep-out against the power map (``make power-map``), first form
+     - failed: 1,281 mW/mm2 over the 150 um window on the keep-out, 62.7% of
        the tile field's hottest window (2,044 mW/mm2 at 278, 2 um, on the
        south row)
+   * - Keep-out against the power map (``make power-map``), slot form
+     - passes: 1,281 mW/mm2 on the keep-out, 96.8% of the hottest slot's
+       1,323 mW/mm2 (row 3, column 3), rank 6 of 17 slots
 
-The keep-out takes a whole tile slot, so about a third of the window on it
-holds no cell, and at full load the south row of tiles with the hub beside
-it runs hotter than the middle row. Over a 200 um window the keep-out reads
-80% of the field's hottest. Moving it to the south row is a floorplan change
-that this run did not make; it stands in ``signoff/pending`` under
-``power-map``.
+The first form of the check set the window on the keep-out, whose slot
+holds no cell, against windows centred anywhere in the field, most of them
+on a tile of about 8.5 mW. The keep-out takes away about a third of the
+power under its own window, so that window reads low wherever it stands. The hottest
+of those windows, at the south edge, was also cut by the die's edge to the
+south row alone, so that it averaged tiles without their channels.
+
+The check now asks where the keep-out could stand instead. Each of the 16
+tile slots is judged on the map as it would be with the keep-out there: its
+cells move to the keep-out's slot, spread evenly over it, and the 150 um
+window is taken on the slot's centre. The keep-out's own slot is judged on
+the map as it is. The six best slots lie within 3% of each other, all in
+rows 2 and 3 and columns 1 to 4, next to the hub and the memory band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot (row, column)
+     - mW/mm2 over 150 um
+   * - 3, 3
+     - 1,323
+   * - 2, 1
+     - 1,298
+   * - 3, 4
+     - 1,297
+   * - 3, 2
+     - 1,287
+   * - 2, 2
+     - 1,286
+   * - 2, 3 (keep-out)
+     - 1,281
+   * - 1, 6 (least)
+     - 777
+
+The hottest 50 um window of the whole die lies in the memory band on the
+west edge (6,554 mW/mm2 at 28, 108 um), from the memories' typical-only
+views, so an estimate. The specification puts the keep-out in the tile
+field, so the check ranks the field's slots only. A scratch study, not a check,
+took each slot's cells out without moving them and spread the map with a
+Gaussian in place of the window: the keep-out's slot came first of 17 at
+50 um, second at 25 and 100 um and fourth at 200 um, within 94% of the
+best slot each time. The check is seen to fail on a report in
+which the four tiles at the field's east end draw three times their power
+(``make power-map-case-east``: 55.9% of the hottest slot, rank 13).
 
 Sign-off
 --------

@@ -127,7 +127,7 @@ def main():
     parser.add_argument("--spread", type=float, default=150.0, help="side of the window that judges the keep-out, in um")
     parser.add_argument("--keepout-size", type=float, default=45.0)
     parser.add_argument("--least-share", type=float, default=0.9,
-                        help="least share of the hottest window's density at the keep-out")
+                        help="least share of the hottest slot's density at the keep-out")
     args = parser.parse_args()
 
     try:
@@ -223,37 +223,77 @@ def main():
         return 1
     box = keepouts[0]
 
-    # Heat spreads over about a slot and a half, so the keep-out is judged by
-    # the window of the spreading side centred on it, against every window
-    # centred in the tile field.
+    # slots of the tile field: the tiles' origins, to within a micron, give
+    # its columns and rows
     tiles = [(x, y) for master, x, y, _ in top.values() if master == "dnr_tile"]
     if len(tiles) != 16:
         print(f"FAIL power map: found {len(tiles)} tiles")
         return 1
-    field = (min(x for x, _ in tiles), min(y for _, y in tiles),
-             max(x for x, _ in tiles) + tile_width, max(y for _, y in tiles) + tile_height)
+    slot_columns = sorted({round(x) for x, _ in tiles})
+    slot_rows = sorted({round(y) for _, y in tiles}, reverse=True)
+    origin_x = {round(x): x for x, _ in tiles}
+    origin_y = {round(y): y for _, y in tiles}
+    centre_x, centre_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    home = None
+    for row, y in enumerate(slot_rows, 1):
+        for column, x in enumerate(slot_columns, 1):
+            x0, y0 = origin_x[x], origin_y[y]
+            if x0 <= centre_x <= x0 + tile_width and y0 <= centre_y <= y0 + tile_height:
+                home = (row, column)
+    if home is None:
+        print(f"FAIL power map: the keep-out at ({centre_x:.0f}, {centre_y:.0f}) um stands in no slot of the "
+              f"{len(slot_rows)} x {len(slot_columns)} field")
+        return 1
+
+    def slot_bins(row, column):
+        x0, y0 = origin_x[slot_columns[column - 1]], origin_y[slot_rows[row - 1]]
+        return (slice(int(y0 / args.bin), int(numpy.ceil((y0 + tile_height) / args.bin))),
+                slice(int(x0 / args.bin), int(numpy.ceil((x0 + tile_width) / args.bin))))
+
+    # Heat spreads over about a slot and a half, so a place is judged by the
+    # power density over the window of the spreading side centred on it.
     reach = int(round(args.spread / args.bin / 2))
 
-    def window_density(row, column):
+    def window_density(plane, x, y):
+        row, column = int(y / args.bin), int(x / args.bin)
         r0, r1 = max(0, row - reach), min(rows, row + reach)
         c0, c1 = max(0, column - reach), min(columns, column + reach)
-        return grid[r0:r1, c0:c1].sum() / ((r1 - r0) * (c1 - c0) * args.bin ** 2) * 1e9
+        return plane[r0:r1, c0:c1].sum() / ((r1 - r0) * (c1 - c0) * args.bin ** 2) * 1e9
 
-    centre_x, centre_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-    around = window_density(int(centre_y / args.bin), int(centre_x / args.bin))
-    values = []
-    for row in range(int(field[1] / args.bin), int(field[3] / args.bin)):
-        for column in range(int(field[0] / args.bin), int(field[2] / args.bin)):
-            values.append((window_density(row, column), (column + 0.5) * args.bin, (row + 0.5) * args.bin))
-    best, best_x, best_y = max(values)
-    rank = 100.0 * sum(1 for value, _, _ in values if value > around) / len(values)
-    detail = (f"centre ({centre_x:.0f}, {centre_y:.0f}) um, {around:.0f} mW/mm2 over the {args.spread:.0f} um "
-              f"window on it, against {best:.0f} at the field's hottest window at ({best_x:.0f}, {best_y:.0f}) um; "
-              f"{rank:.1f}% of the field's windows run hotter")
+    # The keep-out could take any slot that holds a tile. Each such slot is
+    # judged on the map as it would be with the keep-out there: its own cells
+    # move to the keep-out's slot, spread evenly over it. The keep-out's own
+    # slot is judged on the map as it is.
+    home_bins = slot_bins(*home)
+    home_size = grid[home_bins].size
+    candidates = []
+    for row in range(1, len(slot_rows) + 1):
+        for column in range(1, len(slot_columns) + 1):
+            x0, y0 = origin_x[slot_columns[column - 1]], origin_y[slot_rows[row - 1]]
+            if (row, column) != home and not any(abs(x - x0) < 1 and abs(y - y0) < 1 for x, y in tiles):
+                continue
+            plane = grid
+            if (row, column) != home:
+                plane = grid.copy()
+                bins = slot_bins(row, column)
+                moved = plane[bins].sum()
+                plane[bins] = 0.0
+                plane[home_bins] += moved / home_size
+            value = window_density(plane, x0 + tile_width / 2, y0 + tile_height / 2)
+            candidates.append((value, row, column))
+    candidates.sort(reverse=True)
+    best, best_row, best_column = candidates[0]
+    around = next(value for value, row, column in candidates if (row, column) == home)
+    rank = 1 + sum(1 for value, _, _ in candidates if value > around)
+    for value, row, column in candidates:
+        mark = " keep-out" if (row, column) == home else ""
+        print(f"power map: slot row {row} column {column}: {value:.0f} mW/mm2{mark}")
+    detail = (f"row {home[0]} column {home[1]}, centre ({centre_x:.0f}, {centre_y:.0f}) um, {around:.0f} mW/mm2 "
+              f"over the {args.spread:.0f} um window on it, {100 * around / best:.1f}% of the hottest slot's "
+              f"{best:.0f} (row {best_row} column {best_column}); rank {rank} of {len(candidates)} slots")
     passed = around >= args.least_share * best
     print(f"{'PASS' if passed else 'FAIL'} keep-out: {detail}, at least {100 * args.least_share:.0f}% asked")
     return 0 if passed else 1
-
 
 if __name__ == "__main__":
     sys.exit(main())

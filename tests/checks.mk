@@ -61,7 +61,7 @@ POWER_MAP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 power_map = python3 scripts/power_map.py --cells $(1) --top-def $(TOP)/6_final.def \
 	--tile-def $(TILE)/6_final.def --lef $(POWER_MAP_LEFS)
 
-.PHONY: power-map power-map-case-tiles
+.PHONY: power-map power-map-case-tiles power-map-case-east
 power-map:
 	@$(call power_map,$(POWER)/workload_cells.rpt)
 
@@ -69,3 +69,10 @@ power-map:
 power-map-case-tiles:
 	@grep -v 'g_tile' $(POWER)/workload_cells.rpt > $(POWER)/case_no_tiles.rpt
 	@$(call power_map,$(POWER)/case_no_tiles.rpt)
+
+# a report in which the four tiles of the field's east end draw three times
+# their power must fail: the keep-out then stands far from the hottest slot
+power-map-case-east:
+	@awk '$$5 ~ /^g_tile\\\[[4-7]\\\]/ { $$4 = 3 * $$4 } { print }' $(POWER)/workload_cells.rpt \
+		> $(POWER)/case_east.rpt
+	@$(call power_map,$(POWER)/case_east.rpt)
