@@ -169,7 +169,10 @@ Keep-out
 --------
 
 The keep-out is 45 x 45 um, centred in row 2, column 3, half a slot west of
-the field's centre, on the side of the SRAM band and the hub. It holds no cell and
+the field's centre, on the side of the SRAM band and the hub. On the power
+map of the full-load run its slot reads 96.8% of the hottest slot that it
+could take, over a 150 um window (``make power-map``, ``runs/freeze.rst``).
+It holds no cell and
 no wire of any net. It is made of a placement blockage and an obstruction on
 every routing and cut layer of the technology (M1 to M9, Pad, V0 to V9), and
 the rows under it and its 2 um halo are cut before the taps go in. The supply
@@ -266,13 +269,15 @@ takes a cut pitch of 0.34 um by 0.08 um.
 
 The static drop of 3% that the requirements allow on each rail is shared
 between the levels, 1.5% in the tile and 1.5% in the top, since the drops
-add. ``make top-ir`` estimates the top's own drop at the typical corner, fed
-over the full length of the M7 straps, with 3 mW in each SRAM and 18 mW in
-each tile. The tile's figure is the placed tile's power at TT with default
-activity, and the SRAMs have a typical-only model, so the result is an
-estimate. On the trial placement it was 0.53% on VDD and 1.19% on VSS, at
-most in the warp pin channel. With M5 and M6 both at 10.8 um a trial read
-5.6% on VDD there, which is why M5 is this dense.
+add. Sign-off measures the top's own drop on the routed layout, fed over
+the M7 straps, with the activity of the full-load run: 0.50% on VDD, at
+most over the warp memories, and 0.53% on VSS (``runs/dnr_top_signoff.txt``).
+The memories' power there rests on typical-only views, so the figure is an
+estimate. While the grid was planned, an estimate on the trial placement
+with 3 mW in each SRAM and 18 mW in each tile read 0.53% on VDD and 1.19%
+on VSS, at most in the warp pin channel, and one with M5 and M6 both at
+10.8 um read 5.6% on VDD there, which is why M5 is this dense. The script
+of that estimate is no longer kept.
 
 Scan chains
 -----------

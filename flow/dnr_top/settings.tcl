@@ -48,13 +48,6 @@ set m6_pitch 5.4
 set m7_pitch 10.8
 set v6_cut_pitch {0.34 0.08}
 
-# static IR drop at the typical corner
-# The tile's figure is the placed tile's at TT with default activity, until
-# the tile's own power run replaces it.
-set supply_volts 0.70
-set memory_power_mw 3.0
-set tile_power_mw 18.0
-
 # placement
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFHQN*}
 set place_density 0.60
