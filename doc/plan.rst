@@ -218,6 +218,8 @@ plus one by the lower carry and the sign of the product. After the last word
 each accumulator is also copied to a holding register. Two requantizers then
 drain the holding registers, two channels a cycle, over eight beats. Groups
 are at least 16 cycles apart, so a drain always ends before the next copy.
+When the last word of a group is narrow, the bytes of channels 9 to 15 in
+its result beats carry no value and must be ignored.
 
 Every tile input goes to a register, and every output leaves from one. The
 tile resets only its control; data registers start unknown and are written

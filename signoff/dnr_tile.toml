@@ -65,3 +65,10 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# The top's schedule sends no parameter word inside a group and no group
+# that mixes narrow and wide words, so the tile's own bench drives those.
+[[extra_bench]]
+top = "dnr_tile_tb"
+files = ["tb/dnr_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3 +words=144 +groups=40"]
