@@ -187,7 +187,8 @@ The control fields are:
    * - Field
      - Meaning
    * - ``valid``
-     - The word is real; with ``valid`` low nothing in the tile changes
+     - The word is real; with ``valid`` low no data, accumulator or
+       parameter register in the tile changes
    * - ``kind``
      - 0 for a weight word, 1 for a parameter word
    * - ``first``
@@ -204,7 +205,8 @@ The control fields are:
      - Weight word: lanes 9 to 15 are idle (L6)
 
 The control of each word travels one cycle ahead of its data in a small
-ungated register (``wt_out_*`` control comes from it). The clock gates of the
+ungated register (``wt_out_*`` control comes from it), which follows its
+inputs in every cycle, ``valid`` low or high. The clock gates of the
 data bytes take their enables from that register, so they open for the word
 that is arriving. A byte is captured when the arriving word is valid and its
 lane is active; a parameter word enables every byte. The activation byte is
@@ -216,10 +218,16 @@ accumulator in the next cycle. The add is split: the lower 16 bits are added
 directly, and the upper half is chosen among its value minus one, itself and
 plus one by the lower carry and the sign of the product. After the last word
 each accumulator is also copied to a holding register. Two requantizers then
-drain the holding registers, two channels a cycle, over eight beats. Groups
-are at least 16 cycles apart, so a drain always ends before the next copy.
-When the last word of a group is narrow, the bytes of channels 9 to 15 in
-its result beats carry no value and must be ignored.
+drain the holding registers, two channels a cycle, over eight beats. The
+last words of two groups are at least 16 cycles apart, so a drain always
+ends before the next copy. The drain reads the parameter set as it goes, so
+that set must not be written until 16 cycles after the last word of a group
+that uses it. When the last word of a group is narrow, the bytes of channels
+9 to 15 in its result beats carry no value and must be ignored. An idle lane
+ignores ``first`` too, so a group that has any wide word must begin with
+one. The sequencer sends every word of a group with the same ``narrow``, and
+writes each layer's parameters into the set that the layer before it does
+not use.
 
 Every tile input goes to a register, and every output leaves from one. The
 tile resets only its control; data registers start unknown and are written

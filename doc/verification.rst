@@ -7,6 +7,57 @@ the self-checking testbench on the RTL and the netlists, proves equivalence
 and checks timing, power and layout. A few targets of the specification lie
 outside what it measures, and the project checks them with its own scripts.
 
+Testbenches
+-----------
+
+The top testbench (``tb/dnr_top_tb.sv``) drives the stream and APB ports of
+``dnr_top`` from the specification in ``doc/interface.rst`` and checks every
+output pixel and hidden-state word against the vectors of the bit-exact
+model in ``tests/cases/``. The sign-off runs it on the RTL and on the
+netlists of both levels, with these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives
+   * - ``workload``
+     - one strip at full rate, which gives the cycle count and the activity
+       for power
+   * - ``idle``, ``halfrate``
+     - a reduced strip after an idle gap, and one at half the pixel rate
+   * - ``warp``
+     - motion vectors at and beyond their limit and at the strip's edges,
+       and misplaced framing
+   * - ``resets``
+     - products, scales and shifts at their extremes, with core and APB
+       resets at several phases of a strip
+
+The tile's sign-off also runs ``tb/dnr_tile_tb.sv`` on ``dnr_tile`` alone,
+because the top's sequencer never sends a parameter word inside a group,
+nor a group that mixes narrow and wide words. From three seeds it sends
+random parameter words and wide, narrow and mixed groups, with idle gaps and
+parameter writes during drains. Every cycle it checks ``wt_out_*`` against
+the capture rule of the tile section of ``doc/plan.rst``, and it checks the
+eight result beats of each group against its own accumulators and the
+model's requantization. Each run takes under 0.1 s.
+
+Coverage and mutants
+--------------------
+
+With both benches the tile reaches 100% of lines and branches, and the top
+bench alone 98.2% and 96.2%. The top reaches 99.7% of lines and 99.0% of
+branches. Mutants are drawn by the sign-off command. The tile's benches catch
+30 of 30 and 20 of 20 in control logic, and the top's 30 of 30 and 19 of 20.
+
+The top's one survivor holds the chip enable of warp bank 4 at 1
+(``rtl/dnr_warp.sv``, ``u_warp.g_bank[4].u_sram.ce``). The bank is then
+read in cycles whose data nothing uses, and stays enabled in the cycle of a
+reset in which every memory access stops. Both change only power, or warp
+window contents that a strip writes again before it reads them, so no test
+at the ports can see this mutant. The sign-off would set it aside by its
+rule for unused reads, but its analysis does not finish on the top.
+
 Project checks
 --------------
 
