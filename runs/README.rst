@@ -189,3 +189,13 @@ this file give the causes and fixes.
      - 0
      - 0
      - 7,872
+   * - tile function checks with the tile bench (``tile_bench.rst``)
+     - d646782
+     - tile
+     - sign-off, function checks only: PARTIAL, all passed
+     -
+     -
+     -
+     -
+     -
+     -

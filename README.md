@@ -37,7 +37,7 @@ known limits below stand beside them.
 | Static IR drop | 1.5% a level | tile 0.38%, top 0.53% (sign-off, workload activity) | tile and top sign-off |
 | Power | idle at most 15%, half rate at most 60% of full load | standard cells at TT: 153.4 mW full load, idle 13.5 mW (8.8%), half rate 82.7 mW (53.9%); memories 76.4 mW beside, an estimate from typical-only views | `make power-figures` (`runs/freeze.rst`) |
 | Keep-out | where the die runs hottest, off centre in the tile field | row 2, column 3 of the field: 1,281 mW/mm2 over 150 um at full load, 96.8% of the hottest tile slot (rank 6 of 17); the die's hottest window lies in the memory band, outside the field | `make power-map` (`runs/freeze.rst`) |
-| Coverage | at least 90% of lines and branches | top 99.7% of lines, 99.0% of branches; tile 98.2% of lines, 96.2% of branches | sign-off coverage |
+| Coverage | at least 90% of lines and branches | top 99.7% of lines, 99.0% of branches; tile 100% of both with its own bench, 98.2% and 96.2% from the top bench alone; mutants caught: top 30/30 and 19/20 in control, tile 30/30 and 20/20 | sign-off coverage and mutants (`runs/tile_bench.rst`) |
 
 ## RTL freeze
 
