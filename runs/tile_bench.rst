@@ -52,5 +52,5 @@ lock,design,bench,coverage,mutants -j 4``, commit d646782, 8.6 minutes):
 
 The sign-off notes that an extra bench does not count at a release, where
 the top bench's figures (85% of control mutants, 98.2% and 96.2%) bind;
-they meet the limits too. gatesim runs only the top bench, so the tile bench
-has not been run on the tile's netlists.
+they meet the limits too. This run left out gatesim, so the tile bench has
+not been run on the tile's netlists.
