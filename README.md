@@ -55,6 +55,8 @@ runs in CI from here on.
   about 76 mW at idle as at full load; the power targets count standard
   cells only, as the specification states them.
 - At idle the tiles draw 9.4 of the 13.5 mW of standard-cell power.
+- During scan shift the memories' enables follow the chain contents, so a
+  scan test can write the memories, whose contents are then lost.
 - Synthesis warns that some memory addresses are unknown after power-up,
   before the first reset, behind the collector's selection registers, which
   the reset clears.
