@@ -199,3 +199,13 @@ this file give the causes and fixes.
      -
      -
      -
+   * - ``make signoff`` from a fresh clone (``make_signoff.rst``)
+     - f115f23
+     - tile and top
+     - sign-off: PASS at both levels, own checks passed
+     - +28.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 7,872

@@ -1,0 +1,40 @@
+make signoff from a fresh clone
+===============================
+
+``make signoff`` was run once from a fresh clone of commit f115f23, with an
+empty ``build/``, on 4 threads a layout step. It rebuilt both levels from
+synthesis to GDS and the hand-off views, ran the sign-off command whole on
+the tile and then the top, and then the project's own checks and the cases
+that must fail. It ended with every step passed, in 143 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Minutes
+     - Result
+   * - Tile and top, synthesis to GDS and views
+     - 15
+     - 0 router violations at both levels
+   * - Sign-off of the tile, whole
+     - 16
+     - ``SIGNOFF PASS dnr_tile: 26 passed``
+   * - Sign-off of the top, whole
+     - 80
+     - ``SIGNOFF PASS dnr_top: 29 passed``
+   * - Flat timing, power, scan shift, reset, cell mix, power map,
+       floorplan
+     - 38
+     - all passed; the three cases that must fail failed
+
+The final DEFs and netlists of both levels are identical, byte for byte, to
+those of the frozen layouts of ``freeze.rst``, so every figure of that
+record stands: setup +23.9 ps and hold +5.7 ps in the tile, +28.2 ps and
++8.5 ps at the top, flat +6.8 ps at SS and +5.6 ps at FF, standard-cell
+power 153.4 mW at full load with idle at 8.8% and half rate at 53.9%, and
+the keep-out at 96.8% of the hottest slot. The lock item reads N/A in such
+a clone, because the locked limits are compared only in the project's own
+checkout; the limits in ``signoff/`` were applied as usual.
+
+The clone's commit predates the tile bench (``tile_bench.rst``), so its
+tile mutants still show the three survivors that the bench now catches.

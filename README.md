@@ -75,7 +75,7 @@ committed files into `build/`.
 | `make tile`, `make top top-gds` | each level through its last stage, with views, pictures and GDS |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/handoff/` |
 | `make flat-timing` | timing of the top with its tiles flat, at SS and FF in both modes |
-| `make signoff` | both levels rebuilt to GDS, sign-off of each and the project's own checks |
+| `make signoff` | both levels rebuilt to GDS, sign-off of each and the project's own checks (143 minutes from a fresh clone, `runs/make_signoff.rst`) |
 | `make tile-equiv`, `make top-equiv` | equivalence of each level's last netlist with the RTL |
 | `signoff run signoff/NAME.toml` | the sign-off of one level (`dnr_tile` first, then `dnr_top`) |
 
