@@ -28,7 +28,7 @@ known limits below stand beside them.
 |---|---|---|---|
 | Core clock | 0.694 ns at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty | tile +23.9 ps setup, +5.7 ps hold; top +28.2 ps setup, +8.5 ps hold, both modes and all corners (sign-off); flat across both levels +6.8 ps setup at SS, +5.6 ps hold at FF | tile and top sign-off, `make flat-timing` |
 | Throughput | at most 40 cycles a pixel | 39.69 (bench `workload`, 5,080 cycles a row) | sign-off bench |
-| Cells | 14,500 a tile, 33,000 top, about 265,000 placed | tile 13,687 synthesized, 15,614 routed; top 25,769 synthesized, 54,494 routed; 304,318 routed in all | `runs/freeze.rst`, cell-mix check |
+| Cells | 14,500 a tile, 33,000 top, about 265,000 placed | tile 13,687 synthesized, 15,614 routed; top 25,734 synthesized, 54,494 routed; 304,318 routed in all | `runs/freeze.rst`, cell-mix check |
 | MAC lanes | 8 to 16 | 16 (`LANES`) | `runs/trial_synthesis.rst` |
 | Utilization | tile 68%, top 62%, channels at most 10 um | tile 67.6%, top 61.7% (routed); channels 9.978 and 9.984 um | floorplan check on the final layouts |
 | Die | 2:1, wider than tall | 552.960 x 276.480 um (152,883 um2); tile 49.302 x 77.760 um | `doc/plan.rst`, RTL freeze |
