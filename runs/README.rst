@@ -209,3 +209,13 @@ this file give the causes and fixes.
      - 0
      - 0
      - 7,872
+   * - tile sign-off, whole, with the tile bench (``dnr_tile_signoff.txt``)
+     - c9d6a77
+     - tile
+     - sign-off: PASS
+     - +23.9
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 2,388

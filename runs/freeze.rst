@@ -203,7 +203,8 @@ Sign-off
 --------
 
 The tile passed whole twice, at the frozen outline and then with the frozen
-RTL and bench (26 checks, ``dnr_tile_signoff.txt``). The first whole run of
+RTL and bench (26 checks), and a third time with its own bench added (27
+checks with the lock, ``dnr_tile_signoff.txt``). The first whole run of
 the frozen top failed two checks, and was stopped once drc, macros, ir,
 clocks and routing were all that remained. ``gatesim`` ran into the watchdog in the
 resets run on the final netlist from seed 3::
