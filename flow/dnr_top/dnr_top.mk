@@ -8,7 +8,7 @@ FLOORPLAN_dnr_top := flow/dnr_top/pins.tcl flow/dnr_top/grid.tcl flow/common/sca
 # Placement stitches the scan chains after a first pass.
 PLACE_dnr_top := flow/dnr_top/chains.tcl
 
-.PHONY: top-image top-check top-ir
+.PHONY: top-image top-check
 
 top: top-image
 top-image: $(TOP)/3_place.png
@@ -26,12 +26,6 @@ $(TOP)/3_place.png: $(TOP)/stamps/picture
 # floorplan and scan targets of the placed top
 top-check: $(TOP)/3_place.odb
 	python3 scripts/check_floorplan.py dnr_top
-
-# static IR drop of the placed top, fed at its M7 straps
-top-ir: $(TOP)/3_place.odb
-	@echo "IR drop: dnr_top"
-	@$(call layout,dnr_top,ir,ir)
-	@grep -h "^Net\|^Percentage drop" $(TOP)/logs/ir.log
 
 # small picture of the top for the README, from its last database
 README_IMAGE_SOURCE := $(if $(wildcard $(TOP)/6_final.def),6_final,3_place)
