@@ -53,9 +53,10 @@ branches. Mutants are drawn by the sign-off command. The tile's benches catch
 The top's one survivor holds the chip enable of warp bank 4 at 1
 (``rtl/dnr_warp.sv``, ``u_warp.g_bank[4].u_sram.ce``). The bank is then
 read in cycles whose data nothing uses, and stays enabled in the cycle of a
-reset in which every memory access stops. Both change only power, or warp
-window contents that a strip writes again before it reads them, so no test
-at the ports can see this mutant. The sign-off would set it aside by its
+reset in which every memory access stops. Read from the warp unit's RTL,
+both change only power, or warp window contents that a strip writes again
+before it reads them, so no test at the ports is expected to see this
+mutant. No proof of that was run. The sign-off would set it aside by its
 rule for unused reads, but its analysis does not finish on the top.
 
 Project checks
