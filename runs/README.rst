@@ -219,3 +219,13 @@ this file give the causes and fixes.
      - 0
      - 0
      - 2,388
+   * - top function checks with the memory rule (``memory_rule.rst``)
+     - 56fbae6
+     - top
+     - sign-off, bench, gatesim, coverage and mutants only: PARTIAL, all passed
+     -
+     -
+     -
+     -
+     -
+     -
