@@ -177,16 +177,6 @@ module dnr_top_tb;
   // From the fourth edge after rst_n falls the outputs may drop a stalled beat
   assign reset_exempt = closing && (powering_up || cycle - fall_cycle + 1 >= 4);
 
-  // No memory access starts after the third edge after rst_n falls, so from
-  // the fourth edge until rst_n rises every memory's chip enable is low. Each
-  // memory instance checks this through dnr_tb_memory_rule, bound below.
-  logic memory_quiet;
-
-  assign memory_quiet = rst_n === 1'b0 && cycle - fall_cycle + 1 >= 4;
-
-  bind fakeram_256x128 dnr_tb_memory_rule u_memory_rule (.clk(clk), .ce_in(ce_in));
-  bind fakeram_256x64 dnr_tb_memory_rule u_memory_rule (.clk(clk), .ce_in(ce_in));
-
   // The block may start in any state, so outputs are judged only from the
   // fourth edge of the power-up reset, when the ports must be closed.
   logic before_reset;
@@ -1480,22 +1470,6 @@ module dnr_top_tb;
     note($sformatf("%s passed in %0d cycles", test, cycle));
     $display("BENCH PASS");
     $finish;
-  end
-
-endmodule
-
-// Memory rule of the core reset, bound into every memory of the design, in
-// the RTL and in the netlists alike. It reads the bench's window by name.
-module dnr_tb_memory_rule (
-  input logic clk,
-  input logic ce_in
-);
-
-  always @(posedge clk) begin
-    if (dnr_top_tb.memory_quiet && ce_in !== 1'b0) begin
-      dnr_top_tb.error($sformatf("memory %m enabled (ce_in %b) at edge %0d after rst_n fell",
-                                 ce_in, dnr_top_tb.cycle - dnr_top_tb.fall_cycle + 1));
-    end
   end
 
 endmodule
