@@ -33,12 +33,6 @@ netlists of both levels, with these runs:
      - products, scales and shifts at their extremes, with core and APB
        resets at several phases of a strip
 
-Besides the ports, the top bench checks one rule inside the design. From
-the fourth ``clk`` edge after ``rst_n`` falls until it rises, no memory's chip
-enable may be high, since the specification (Resets) lets no memory access
-start after the third edge. A checker module in the bench file is bound into
-both memory models, so the rule is checked in the RTL and in the netlists.
-
 The tile's sign-off also runs ``tb/dnr_tile_tb.sv`` on ``dnr_tile`` alone,
 because the top's sequencer never sends a parameter word inside a group,
 nor a group that mixes narrow and wide words. From three seeds it sends
@@ -54,13 +48,23 @@ Coverage and mutants
 With both benches the tile reaches 100% of lines and branches, and the top
 bench alone 98.2% and 96.2%. The top reaches 99.7% of lines and 99.0% of
 branches. Mutants are drawn by the sign-off command. The tile's benches catch
-30 of 30 and 20 of 20 in control logic, and the top's 30 of 30 and 20 of 20.
+30 of 30 and 20 of 20 in control logic, and the top's 30 of 30 and 19 of 20.
 
-Until the memory rule above was added, one control mutant survived at the
-top: the chip enable of warp bank 4 held at 1 (``rtl/dnr_warp.sv``,
-``u_warp.g_bank[4].u_sram.ce``), which reads the bank in cycles whose data
-nothing uses. The memory rule catches it in the ``idle`` run, in the
-power-up reset (``runs/memory_rule.rst``).
+The top's one survivor holds the chip enable of warp bank 4 at 1
+(``rtl/dnr_warp.sv``, ``u_warp.g_bank[4].u_sram.ce``). The bank is then
+read in cycles whose data nothing uses, and stays enabled in the cycles of a
+reset in which every memory access stops. Read from the warp unit's RTL,
+both change only power, or warp window contents that a strip writes again
+before it reads them, so no test at the ports is expected to see this
+mutant. No proof of that was run. The sign-off would set it aside by its
+rule for unused reads, but its analysis does not finish on the top.
+
+A bench check of the specification's rule that no memory access starts
+after the third edge of a core reset caught the mutant, but it reached the
+memories by ``bind``, and the sign-off's design check fails a bench that
+reaches inside the design; it was taken out (``runs/memory_rule.rst``). An
+assertion in the RTL would not catch it either, since mutants are drawn from
+the RTL without its assertions.
 
 Project checks
 --------------

@@ -219,10 +219,10 @@ this file give the causes and fixes.
      - 0
      - 0
      - 2,388
-   * - top function checks with the memory rule (``memory_rule.rst``)
+   * - top sign-off with a memory check in the bench (``memory_rule.rst``)
      - 56fbae6
      - top
-     - sign-off, bench, gatesim, coverage and mutants only: PARTIAL, all passed
+     - sign-off: FAIL (design: the bench reaches inside), stopped after lvs; the check was taken out
      -
      -
      -
