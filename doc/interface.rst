@@ -441,7 +441,9 @@ a reset.
        fourth. (A fall that meets the first edge's setup window can add one
        cycle.) The pipeline empties, the strip in flight is lost, ``ARMED`` and
        ``LOADING`` clear, and the contents of the weight memory and every APB
-       register are kept.
+       register are kept. A read-back that is pending is served after the
+       reset, and ``WDATA0`` to ``WDATA3`` then hold the word stored at the
+       address in ``WADDR``.
    * - ``presetn`` alone
      - The APB registers return to their reset values. Clearing ``LOAD`` ends
        load mode. A strip in flight keeps the height and width that it

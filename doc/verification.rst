@@ -31,7 +31,8 @@ netlists of both levels, with these runs:
        and misplaced framing
    * - ``resets``
      - products, scales and shifts at their extremes, with core and APB
-       resets at several phases of a strip
+       resets at several phases of a strip, and 40 read-backs each met by a
+       core reset at another point of its flight
 
 The tile's sign-off also runs ``tb/dnr_tile_tb.sv`` on ``dnr_tile`` alone,
 because the top's sequencer never sends a parameter word inside a group,

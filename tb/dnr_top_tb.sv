@@ -1338,6 +1338,32 @@ module dnr_top_tb;
     wait_cycles(500);
     outputs_quiet = 1'b0;
     apb_expect(REG_STATUS, ARMED, ARMED | BUSY | LOADING | CORE_RESET);
+
+    // A read-back that a core reset meets at any point of its flight still returns the stored word.
+    // STATUS.READBACK clears about 115 cycles after the WADDR write when the core is idle, so rst_n
+    // falls from 1 to 157 clk edges after the write has completed.
+    begin_phase("read-back across a core reset");
+    for (int delay = 0; delay < 160; delay += 4) begin
+      int           index;
+      logic [127:0] word;
+      index = (37 * delay + 11) % WEIGHT_WORDS;
+      word = memory_word(index);
+      apb_write(REG_WADDR, 32'(index));
+      wait_cycles(delay + 1);
+      #(0.3 * period_ns);
+      rst_n = 1'b0;
+      closing = 1'b1;
+      wait_pclk(2);
+      wait_cycles(3);
+      #(0.4 * period_ns);
+      rst_n = 1'b1;
+      wait_pclk(6);
+      apb_expect(REG_WADDR, 32'(index));
+      apb_expect(REG_WDATA0, word[31:0]);
+      apb_expect(REG_WDATA0 + 12'd12, word[127:96]);
+      arm();
+    end
+    note("40 read-backs met a core reset 1 to 157 clk edges after WADDR was written");
   endtask
 
   // Each run is a process of its own, started by the main process below
