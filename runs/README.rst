@@ -229,3 +229,13 @@ this file give the causes and fixes.
      -
      -
      -
+   * - tile sign-off, whole, with ``--record`` and the read-back phase (``dnr_tile_signoff.txt``)
+     - a30ed6e
+     - tile
+     - sign-off: PASS
+     - +23.9
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 2,388
