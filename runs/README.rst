@@ -239,3 +239,13 @@ this file give the causes and fixes.
      - 0
      - 0
      - 2,388
+   * - ``make signoff`` on a replaced machine (``make_signoff.rst``)
+     - 1cbe004
+     - tile and top
+     - sign-off: PASS at both levels, own checks passed
+     - +28.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 7,872

@@ -38,3 +38,33 @@ checkout; the limits in ``signoff/`` were applied as usual.
 
 The clone's commit predates the tile bench (``tile_bench.rst``), so its
 tile mutants still show the three survivors that the bench now catches.
+
+On a replaced machine
+---------------------
+
+The build area was lost with the machine it lay on, so ``make signoff`` was
+run again from the committed files, at commit 1cbe004, with an empty
+``build/``, on 4 threads a layout step, beside a CI run on a clean clone of
+the same commit. It ended with every step passed, in 122 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Tile and top, synthesis to GDS and views
+     - 0 router violations at both levels
+   * - Sign-off of the tile, whole
+     - ``SIGNOFF PASS dnr_tile: 27 passed``, record 18 of 18 figures as
+       in ``signoff.csv``
+   * - Sign-off of the top, whole
+     - ``SIGNOFF PASS dnr_top: 30 passed``, record 23 of 23 figures as in
+       ``signoff.csv``
+   * - Flat timing, power, scan shift, reset, cell mix, power map,
+       floorplan
+     - all passed, with the figures above; the three cases that must fail
+       failed
+
+The CI clone built final DEFs and netlists that are identical, byte for
+byte, to those of this run at both levels, and its ``.ci/run`` ended with
+27 checks passed and 0 failed in 34 minutes, with an empty HOME.
