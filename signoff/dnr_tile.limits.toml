@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline frozen with the RTL: 49.302 x 77.760 um, the tile at 68% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 3834

@@ -77,3 +77,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 40
+
+# Outline frozen with the RTL: 552.960 x 276.480 um, 2:1, the top at 62% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 152883
