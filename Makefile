@@ -153,14 +153,20 @@ signoff:
 	$(MAKE) tile top top-gds views || status=1; \
 	signoff run signoff/dnr_tile.toml || status=1; \
 	signoff run signoff/dnr_top.toml || status=1; \
-	$(MAKE) -k flat-timing power-figures tile-scan top-scan reset-check tile-mix top-mix || status=1; \
+	$(MAKE) flat-timing flat-compare FLAT_SOURCE=signoff || status=1; \
+	$(MAKE) -k power-figures tile-scan top-scan reset-check tile-mix top-mix || status=1; \
 	$(MAKE) power-map || status=1; \
-	for case in power-case-window power-map-case-tiles power-map-case-east; do \
+	for case in power-case-window power-map-case-tiles power-map-case-east flat-compare-case-joint; do \
 		if $(MAKE) $$case; then echo "FAIL $$case passed"; status=1; else echo "PASS $$case failed as it must"; fi; \
 	done; \
 	python3 scripts/check_floorplan.py dnr_tile --def $(TILE)/6_final.def || status=1; \
 	python3 scripts/check_floorplan.py dnr_top --def $(TOP)/6_final.def || status=1; \
 	exit $$status
+
+# flat timing against each level's own sign-off, after both whole runs
+.PHONY: flat-compare
+flat-compare:
+	@python3 scripts/flat_compare.py --flat $(BUILD)/flat --signoff $(BUILD)/signoff --out $(BUILD)/flat/compare.txt
 
 clean:
 	rm -rf $(TILE) $(TOP)

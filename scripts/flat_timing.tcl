@@ -2,7 +2,6 @@
 
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/dnr_top/settings.tcl
-set_thread_count $::env(THREADS)
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -13,6 +12,7 @@ set tile_netlist $::env(TILE_NETLIST)
 set tile_spef $::env(TILE_SPEF)
 set sdc_file $::env(SDC_FILE)
 set paths_report $::env(PATHS_REPORT)
+set work_dir $::env(WORK_DIR)
 
 # A loaded net without parasitics is timed as if it had no wire. Up to this
 # many are accepted, and one tile copy read without its SPEF leaves thousands.
@@ -46,6 +46,7 @@ proc finite {value} {
 
 # check the inputs
 set libraries [concat [corner_libs $corner $flavours] $memory_libs]
+set stock_libraries $libraries
 set missing {}
 foreach file [concat $libraries $top_netlist $top_spef $tile_netlist $tile_spef $sdc_file] {
   if {![file readable $file]} { lappend missing $file }
@@ -56,11 +57,43 @@ if {[llength $missing]} {
 }
 puts "flat timing: $label from $top_netlist and $tile_netlist"
 
+# The clock gate's Liberty lets a rising clock edge through only under a
+# condition on its enables, so that a gate whose enable is tied or held
+# would leave its registers untimed. A run-time copy of each register library
+# without that condition is read in its place.
+file mkdir $work_dir
+set libraries {}
+set gate_conditions 0
+foreach lib $stock_libraries {
+  if {![string match *_SEQ_* [file tail $lib]]} {
+    lappend libraries $lib
+    continue
+  }
+  set source [open $lib]
+  set text [read $source]
+  close $source
+  set removed [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+  incr gate_conditions $removed
+  set copy $work_dir/[file tail $lib]
+  set sink [open $copy w]
+  puts -nonewline $sink $text
+  close $sink
+  lappend libraries $copy
+}
+figure clock_gate_conditions_removed $gate_conditions arcs
+verdict "clock gate views" [expr {$gate_conditions > 0}] "$gate_conditions enable conditions taken off the clock gates' arcs"
+
 # read both levels
 foreach lib $libraries { read_liberty $lib }
 read_verilog $top_netlist
 read_verilog $tile_netlist
 link_design dnr_top
+
+# the timer's own settings, where the run names them
+if {[info exists ::env(TIMER_HOOK)] && $::env(TIMER_HOOK) ne ""} {
+  source $::env(TIMER_HOOK)
+  puts "flat timing: timer settings from $::env(TIMER_HOOK)"
+}
 
 # count cells that linked to neither a library cell nor a module
 # Tap cells have no Liberty view and no connection, so they stay empty boxes.
@@ -68,7 +101,7 @@ set tiles [lsort [lmap cell [get_cells -quiet -filter "ref_name == dnr_tile" *] 
 set tile_cells [dict create]
 set unlinked {}
 set empty 0
-foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
   set owner [lindex [split [get_full_name $cell] /] 0]
   if {$owner in $tiles} { dict incr tile_cells $owner }
   if {[get_lib_cells -quiet -of_objects $cell] ne ""} continue
@@ -127,12 +160,58 @@ verdict parasitics [expr {$unannotated + $partial <= $unannotated_allowance}] \
   "$unannotated loaded nets without parasitics and $partial in part, $unannotated_allowance allowed"
 
 # constraints of the mode on the propagated tree
-# The port budgets count from the registers' mean clock arrival, which the
-# helper of the constraints finds only with this flag set. In this flat
-# netlist that mean also takes in the tiles' flops and, with no LEF read,
-# the memories' clock pins.
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, the tiles' and the memories' left out, as the top alone is timed.
+# The helper that the constraints source would take in every flop of this
+# flat netlist, the tiles' too, and so move the reference by the difference of
+# the two means. The constraints are read here without the helper, and
+# at_mean_arrival names the top's register nearest that mean.
+proc top_register_arrivals {clock} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory]} continue
+    if {[lindex [split [get_full_name $pin] /] 0] in $::tiles} continue
+    set gate 0
+    foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $out]} { set gate 1 }
+    }
+    if {$gate} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![finite $early] || ![finite $late]} continue
+    dict set arrivals $pin [expr {($early + $late) / 2}]
+  }
+  return $arrivals
+}
+
+proc at_mean_arrival {clock} {
+  set_propagated_clock [all_clocks]
+  set arrivals [top_register_arrivals $clock]
+  if {![dict size $arrivals]} { error "at_mean_arrival: $clock reaches no register of the top" }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set best ""
+  dict for {pin time} $arrivals {
+    set off [expr {abs($time - $mean)}]
+    if {$best eq "" || $off < $best_off} { set best $pin; set best_off $off }
+  }
+  figure reference_${clock} [get_full_name $best] pin
+  figure reference_${clock}_mean [ps $mean] ps
+  figure reference_${clock}_arrival [ps [dict get $arrivals $best]] ps
+  return [list -clock $clock -reference_pin $best]
+}
+
+set source [open $sdc_file]
+set text [read $source]
+close $source
+set helpers [regsub -all -line {^\s*source\s+\S*sdc\.tcl\s*$} $text {} text]
+set local_sdc $work_dir/[file tail $sdc_file]
+set sink [open $local_sdc w]
+puts -nonewline $sink $text
+close $sink
+verdict "constraints helper" [expr {$helpers == 1}] "$helpers lines sourcing the constraints' helper taken out"
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc $local_sdc
 set_propagated_clock [all_clocks]
 
 # slack and failing endpoints
@@ -182,6 +261,56 @@ foreach tile $tiles {
 }
 verdict tiles [expr {[llength $tiles] && [dict size $tile_timed] == [llength $tiles]}] $detail
 verdict top [expr {$count(top,timed) > 0}] "$count(top,timed) timed endpoints"
+
+# path(kind, label, end): one line for a path, with its start and end
+proc path_line {kind label end} {
+  if {$end eq ""} {
+    verdict "$kind $label" 0 "no path found"
+    return
+  }
+  puts [format "flat path: %s %s %s %s %s %s" $::label $kind $label [ps [get_property $end slack]] \
+    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+}
+
+# worst(side, args): the worst path end of a search, or nothing
+proc worst {side args} {
+  lindex [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args] 0
+}
+
+# worst distinct paths, tile copies counted once
+foreach {side kind} {max setup min hold} {
+  set seen {}
+  set listed 0
+  foreach end [find_timing_paths -path_delay $side -group_path_count 400 -endpoint_path_count 1 -sort_by_slack] {
+    set key [regsub -all {g_tile\[\d+\]} "[get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]" {g_tile[*]}]
+    if {$key in $seen} continue
+    lappend seen $key
+    incr listed
+    path_line $kind worst_$listed $end
+    if {$listed == 5} break
+  }
+}
+
+# paths that cross the tiles' pins
+# Tile k passes the weight word to tile k+1, and the hop from tile 8 to
+# tile 9 runs around the keep-out.
+set hub_inputs {act_data* rst_n}
+set hub_outputs {res_data* res_valid}
+foreach {side kind} {max setup min hold} {
+  for {set k 0} {$k < [llength $tiles] - 1} {incr k} {
+    set from [get_pins -quiet [format {g_tile[%d].u_tile/wt_out_*} $k]]
+    set to [get_pins -quiet [format {g_tile[%d].u_tile/wt_in_*} [expr {$k + 1}]]]
+    if {![llength $from] || ![llength $to]} {
+      verdict "$kind hop_${k}_[expr {$k + 1}]" 0 "no weight-chain pins between tiles $k and [expr {$k + 1}]"
+      continue
+    }
+    path_line $kind hop_${k}_[expr {$k + 1}] [worst $side -through $from -through $to]
+  }
+  set into [get_pins -quiet [lmap name $hub_inputs { string cat "g_tile*/" $name }]]
+  set out_of [get_pins -quiet [lmap name $hub_outputs { string cat "g_tile*/" $name }]]
+  path_line $kind hub_to_tiles [worst $side -through $into]
+  path_line $kind tiles_to_hub [worst $side -through $out_of]
+}
 
 # worst paths of each group
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $paths_report
