@@ -14,6 +14,8 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # Scan shift is off in functional operation, so every flop takes its data
 # input and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
+# Test mode is off, so the memories' enables follow the logic.
+set_case_analysis 0 [get_ports test_mode]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

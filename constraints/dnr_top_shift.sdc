@@ -12,6 +12,8 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # The enable is held high through the shift, so every flop takes its scan
 # input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+# Test mode is on through the shift, so every memory is held inactive.
+set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -42,7 +44,7 @@ set_output_delay {*}$apb -max 2000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # core domain against the tester: every other port
-set core_in [delete_from_list [all_inputs] [concat [get_ports {clk pclk scan_en}] $apb_in]]
+set core_in [delete_from_list [all_inputs] [concat [get_ports {clk pclk scan_en test_mode}] $apb_in]]
 set core_out [delete_from_list [all_outputs] $apb_out]
 set_input_delay {*}$core -max 2000 $core_in
 set_input_delay {*}$core -min 0 $core_in

@@ -78,3 +78,11 @@ chains 16 to 18 hold the rest of the ``clk`` domain and chain 19 the
 ``pclk`` domain. In scan shift, ``scan_en`` and ``test_mode`` are high and
 both clocks run at 100 MHz. The chain lengths come from the project's
 scan-shift check, which traces them in the netlist.
+
+Hold ``test_mode`` high through every scan test, in capture as in shift.
+While it is high, the chip enable and the write enable of all 19 SRAMs are
+held low, so that no shift or capture reads or writes a memory and the
+memories keep their contents through the test. Tie ``test_mode`` low in
+functional operation, because no memory is read or written while it is high.
+The scan-shift check fails if any memory is enabled during a shift with
+``test_mode`` high.

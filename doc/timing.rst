@@ -80,11 +80,13 @@ Modes
      - 1
      - chains shift at 100 MHz
 
-Both levels hold ``scan_en`` by case analysis in the sign-off SDCs. The
-resets are synchronous and their synchronizer stages are scan flops, so the
-chains set them in test and ``test_mode`` selects nothing in this design. It
-reaches no cell and takes no constraint. The layout steps read the functional SDC and release
-``scan_en``, so that the shift paths between scan flops are timed and
+Both levels hold ``scan_en`` by case analysis in the sign-off SDCs, and the
+top holds ``test_mode`` the same way. While ``test_mode`` is high, every
+SRAM's chip enable and write enable are held low in its wrapper, so the
+memories' enable paths are timed in the functional mode only. The resets are
+synchronous and their synchronizer stages are scan flops, so the chains set
+them in test without a bypass. The layout steps read the functional SDC and
+release ``scan_en``, so that the shift paths between scan flops are timed and
 repaired in the same session as the functional paths.
 
 Top ports

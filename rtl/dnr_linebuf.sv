@@ -5,6 +5,7 @@ module dnr_linebuf (
   input  logic         rst,
   input  logic         stop,
   input  logic         scan_en,
+  input  logic         test_mode,
   input  logic         ring_rd_valid,
   input  logic [2:0]   ring_rd_bank,
   input  logic [7:0]   ring_rd_addr,
@@ -144,6 +145,7 @@ module dnr_linebuf (
   for (genvar b = 0; b < 8; b++) begin : g_bank
     dnr_sram_256x128 u_sram (
       .clk   (clk),
+      .test_mode (test_mode),
       .ce    (bank_ce[b]),
       .we    (bank_we[b]),
       .addr  (bank_addr[b]),

@@ -5,6 +5,7 @@ module dnr_warp (
   input  logic        rst,
   input  logic        stop,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   input  logic        cfg_narrow,
   input  logic [10:0] cfg_height,
@@ -308,6 +309,7 @@ module dnr_warp (
   for (genvar b = 0; b < 8; b++) begin : g_bank
     dnr_sram_256x64 u_sram (
       .clk   (clk),
+      .test_mode (test_mode),
       .ce    (bank_ce[b] & ~stop),
       .we    (bank_we[b]),
       .addr  (bank_addr[b]),

@@ -5,6 +5,7 @@ module dnr_weights (
   input  logic         rst,
   input  logic         stop,
   input  logic         scan_en,
+  input  logic         test_mode,
   input  logic         req_valid,
   input  logic [9:0]   req_addr,
   input  logic         req_kind,
@@ -187,6 +188,7 @@ module dnr_weights (
 
     dnr_sram_256x128 u_sram (
       .clk   (clk),
+      .test_mode (test_mode),
       .ce    (ce),
       .we    (we),
       .addr  (addr),

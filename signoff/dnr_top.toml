@@ -56,11 +56,6 @@ what = "unread_input"
 names = ["apb_pstrb[3]"]
 reason = "no register has a field in bits 31:24, so the strobe of byte 3 selects nothing"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "test_mode is reserved and reaches no logic. The reset synchronizers need no test bypass, because their stages are scan flops and the chains set the resets directly."
-
 # resets
 [[crossing]]
 scheme = "reset"
