@@ -156,7 +156,7 @@ signoff:
 	$(MAKE) flat-timing flat-compare FLAT_SOURCE=signoff || status=1; \
 	$(MAKE) -k power-figures tile-scan top-scan reset-check tile-mix top-mix || status=1; \
 	$(MAKE) power-map || status=1; \
-	for case in power-case-window power-map-case-tiles power-map-case-east flat-compare-case-joint; do \
+	for case in power-case-window power-map-case-tiles power-map-case-east top-scan-case-test-mode-low flat-compare-case-joint; do \
 		if $(MAKE) $$case; then echo "FAIL $$case passed"; status=1; else echo "PASS $$case failed as it must"; fi; \
 	done; \
 	python3 scripts/check_floorplan.py dnr_tile --def $(TILE)/6_final.def || status=1; \

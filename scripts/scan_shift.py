@@ -265,7 +265,33 @@ class Tracer:
 
 
 # testbench sources
-def write_wrapper(module, chains, clocks, high, folder):
+def write_memory_watch(macros, folder):
+    """Write a checker bound into each macro model, counting the clock edges at which it is enabled."""
+    path = os.path.join(folder, "scan_shift_memories.sv")
+    with open(path, "w") as out:
+        out.write("// Memory activity during the shift\n\n")
+        out.write("package scan_shift_memories;\n")
+        out.write("  int watched = 0;\n  int enabled = 0;\n  int written = 0;\n")
+        out.write("endpackage\n\n")
+        out.write("module scan_shift_memory_watch (\n")
+        out.write("  input logic clk,\n  input logic enable,\n  input logic write\n);\n\n")
+        out.write("  initial scan_shift_memories::watched++;\n\n")
+        out.write("  // Count an unknown enable too, since it may read or write.\n")
+        out.write("  always @(posedge clk) begin\n")
+        out.write("    if (enable !== 1'b0) begin\n")
+        out.write("      scan_shift_memories::enabled++;\n")
+        out.write("      if (scan_shift_memories::enabled <= 5) begin\n")
+        out.write("        $display(\"scan shift: %m: chip enable %b at %0t\", enable, $time);\n")
+        out.write("      end\n    end\n")
+        out.write("    if (write !== 1'b0) begin\n")
+        out.write("      scan_shift_memories::written++;\n")
+        out.write("    end\n  end\n\nendmodule\n\n")
+        for macro in macros:
+            out.write(f"bind {macro} scan_shift_memory_watch u_watch (.clk(clk), .enable(ce_in), .write(we_in));\n")
+    return path
+
+
+def write_wrapper(module, chains, clocks, high, folder, watch):
     inputs = [port for port in module.ports if module.direction.get(port) == "input"]
     for name in clocks + high:
         if name not in inputs:
@@ -303,7 +329,13 @@ def write_wrapper(module, chains, clocks, high, folder):
         out.write(");\n\n")
         out.write(f"  {module.name} dut (\n")
         out.write(",\n".join(connections))
-        out.write("\n  );\n\nendmodule\n")
+        out.write("\n  );\n")
+        if watch:
+            out.write("\n  final begin\n")
+            out.write("    $display(\"scan shift: memories: %0d watched, %0d enabled edges, %0d write edges\",\n")
+            out.write("             scan_shift_memories::watched, scan_shift_memories::enabled, scan_shift_memories::written);\n")
+            out.write("  end\n")
+        out.write("\nendmodule\n")
     return path
 
 
@@ -315,6 +347,8 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="clock port, run at 100 MHz")
     parser.add_argument("--high", action="append", default=[], help="input held high, such as scan_en")
     parser.add_argument("--chains", type=int, required=True, help="number of chains expected")
+    parser.add_argument("--idle-macro", action="append", default=[],
+                        help="macro model that must never be enabled during the shift")
     parser.add_argument("--testbench", default="tests/scan_shift_tb.sv")
     parser.add_argument("--out", required=True, help="folder for the testbench sources and the log")
     parser.add_argument("--simulate", required=True, help="command that runs OUT/files.f")
@@ -369,7 +403,17 @@ def main():
                 raise NetlistError(f"missing {path}")
         sources = write_cell_models(args.out, flavours_in(args.netlist))
         sources += [os.path.abspath(path) for path in args.model + args.netlist]
-        sources.append(write_wrapper(top, chains, args.clock, args.high, args.out))
+
+        # memories that must stay idle, counted in the netlists
+        memories = 0
+        for module in modules.values():
+            memories += sum(1 for master, _ in module.instances.values() if master in args.idle_macro)
+        if args.idle_macro:
+            if memories == 0:
+                raise NetlistError(f"no instance of {', '.join(args.idle_macro)} in the netlists")
+            print(f"scan shift: {memories} memories of {', '.join(args.idle_macro)} must stay idle", flush=True)
+            sources.append(write_memory_watch(args.idle_macro, args.out))
+        sources.append(write_wrapper(top, chains, args.clock, args.high, args.out, bool(args.idle_macro)))
         sources.append(os.path.abspath(args.testbench))
         file_list = os.path.join(args.out, "files.f")
         with open(file_list, "w") as out:
@@ -391,6 +435,19 @@ def main():
     if status != 0 or len(verdict) != 1 or not verdict[0].endswith(" 0 mismatches"):
         print(f"scan shift: FAIL after {elapsed:.0f} s (simulator exit {status}), see {log}")
         return 1
+    if args.idle_macro:
+        activity = [line for line in lines if "scan shift: memories:" in line]
+        found = re.search(r"memories: (\d+) watched, (\d+) enabled edges, (\d+) write edges", activity[-1]) \
+            if activity else None
+        if not found:
+            print(f"scan shift: FAIL, no count of memory activity in {log}")
+            return 1
+        watched, enabled, written = (int(value) for value in found.groups())
+        if watched != memories or enabled or written:
+            print(f"scan shift: FAIL, {watched} of {memories} memories watched, {enabled} enabled edges "
+                  f"and {written} write edges during the shift")
+            return 1
+        print(f"scan shift: {watched} memories watched, none enabled during the shift")
     print(f"scan shift: PASS, {len(chains)} chains in {elapsed:.0f} s")
     return 0
 

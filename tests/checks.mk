@@ -25,14 +25,24 @@ tile-scan: $(TILE_CHECK_DB)
 		--clock clk --high scan_en --high rst_n --out $(CHECKS)/dnr_tile/scan \
 		--simulate "$(call simulate_gates,$(CHECKS)/dnr_tile/scan/files.f,scan_shift_tb,1)"
 
+# Every memory must stay idle through the shift, which test mode ensures.
+TOP_SCAN = python3 scripts/scan_shift.py --top dnr_top --chains 20 \
+	--netlist $(CHECKS)/dnr_top/netlist.v $(CHECKS)/dnr_tile/netlist.v --model $(SRAM_MODELS) \
+	--idle-macro fakeram_256x128 --idle-macro fakeram_256x64 \
+	--clock clk --clock pclk --high scan_en --high rst_n --high presetn $(1) \
+	--out $(2) --simulate "$(call simulate_gates,$(2)/files.f,scan_shift_tb,1)"
+
 top-scan: $(TOP_CHECK_DB) $(TILE_CHECK_DB)
 	@$(call export_netlist,dnr_tile,$(TILE_CHECK_DB))
 	@$(call export_netlist,dnr_top,$(TOP_CHECK_DB))
-	@python3 scripts/scan_shift.py --top dnr_top --chains 20 \
-		--netlist $(CHECKS)/dnr_top/netlist.v $(CHECKS)/dnr_tile/netlist.v --model $(SRAM_MODELS) \
-		--clock clk --clock pclk --high scan_en --high test_mode --high rst_n --high presetn \
-		--out $(CHECKS)/dnr_top/scan \
-		--simulate "$(call simulate_gates,$(CHECKS)/dnr_top/scan/files.f,scan_shift_tb,1)"
+	@$(call TOP_SCAN,--high test_mode,$(CHECKS)/dnr_top/scan)
+
+# a shift with test mode low must fail, since the memories then follow the chains
+.PHONY: top-scan-case-test-mode-low
+top-scan-case-test-mode-low: $(TOP_CHECK_DB) $(TILE_CHECK_DB)
+	@$(call export_netlist,dnr_tile,$(TILE_CHECK_DB))
+	@$(call export_netlist,dnr_top,$(TOP_CHECK_DB))
+	@$(call TOP_SCAN,,$(CHECKS)/dnr_top/scan_case_test_mode_low)
 
 # no unknown control output of the top after both resets
 reset-check: reset-check-rtl reset-check-netlist

@@ -99,6 +99,7 @@ run_step top-equiv make top-equiv
 # scan chains, reset state and cell mix
 run_step tile-scan make tile-scan
 run_step top-scan make top-scan
+run_step top-scan-case-test-mode-low expect_failure '^scan shift: FAIL, .* enabled edges' make top-scan-case-test-mode-low
 run_step reset-check make reset-check
 run_step tile-mix make tile-mix
 run_step top-mix make top-mix
