@@ -64,7 +64,7 @@ set clock_max_skew 25
 set clock_max_sink_slew 60
 set clock_buffers BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set setup_margin 5
+set setup_margin 25
 set hold_margin 5
 
 # tile clock trunk
