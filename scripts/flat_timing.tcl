@@ -262,6 +262,9 @@ foreach tile $tiles {
 verdict tiles [expr {[llength $tiles] && [dict size $tile_timed] == [llength $tiles]}] $detail
 verdict top [expr {$count(top,timed) > 0}] "$count(top,timed) timed endpoints"
 
+# The report of worst paths starts with the hop around the keep-out.
+close [open $paths_report w]
+
 # path(kind, label, end): one line for a path, with its start and end
 proc path_line {kind label end} {
   if {$end eq ""} {
@@ -306,6 +309,10 @@ foreach {side kind} {max setup min hold} {
     }
     path_line $kind hop_${k}_[expr {$k + 1}] [worst $side -through $from -through $to]
   }
+  if {[llength $tiles] > 9} {
+    set around [list -through [get_pins {g_tile[8].u_tile/wt_out_*}] -through [get_pins {g_tile[9].u_tile/wt_in_*}]]
+    report_checks -path_delay $side {*}$around -format full_clock_expanded -fields {input_pins} >> $paths_report
+  }
   set into [get_pins -quiet [lmap name $hub_inputs { string cat "g_tile*/" $name }]]
   set out_of [get_pins -quiet [lmap name $hub_outputs { string cat "g_tile*/" $name }]]
   path_line $kind hub_to_tiles [worst $side -through $into]
@@ -313,7 +320,7 @@ foreach {side kind} {max setup min hold} {
 }
 
 # worst paths of each group
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $paths_report
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $paths_report
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $paths_report
 puts "flat timing: worst paths in $paths_report"
 
