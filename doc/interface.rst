@@ -117,7 +117,7 @@ Ports
      - in
      - 1
      -
-     - Scan shift enable and test mode, low in functional operation. ``test_mode`` is reserved and reaches no logic
+     - Scan shift enable and test mode, both low in functional operation (see Test mode)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 20
@@ -337,6 +337,10 @@ and the fourth bits 127:96, and the word is written at the next address.
 load mode; one to three transfers of an unfinished word are discarded. While
 the core is in load mode, ``s_hid_tready`` and ``s_mv_tready`` are low.
 
+``LOAD_COUNT`` is copied to the APB side by a handshake, so during a load it
+trails the words written by a few ``pclk`` cycles. The Resets section
+describes what a core reset does to a load and to ``LOAD_COUNT``.
+
 Writing ``CTRL.LOAD`` to 1 while ``STATUS.BUSY`` reads 1 completes with
 ``apb_pslverr`` and leaves the bit clear. ``STATUS.BUSY`` lags the core by up
 to three ``pclk`` cycles; a write that slips through in that window is
@@ -447,7 +451,26 @@ a reset.
    * - ``presetn`` alone
      - The APB registers return to their reset values. Clearing ``LOAD`` ends
        load mode. A strip in flight keeps the height and width that it
-       captured.
+       captured. A read-back that is pending is abandoned. From the end of
+       the reset, ``STATUS.READBACK`` is clear and ``WDATA0`` to ``WDATA3``
+       read 0 with one wait state. The word that the core may still fetch
+       for the abandoned read is discarded, so write ``WADDR`` again to read
+       a word.
+
+A core reset in load mode keeps every word whose fourth transfer was accepted
+at or before the last rising ``clk`` edge before ``rst_n`` falls. A word whose
+fourth transfer is accepted at the first, second or third edge after the fall
+is lost and not counted, and so are the transfers of an unfinished word. (A fall in the setup window of the first edge can move this limit one
+edge later.) ``CTRL.LOAD`` stays set, so the core enters load mode again from
+word 0 once software writes ``CMD.START``.
+
+A core reset also stops the copy of ``LOAD_COUNT`` to the APB side.
+``LOAD_COUNT`` then keeps the value that last crossed, which can be short of
+the words written by those written in the last 10 ``pclk`` cycles before
+``rst_n`` fell (36 words at one transfer a cycle). It keeps that value after
+the core has entered load mode again, until the new load has written its first
+word, and an APB reset clears it to 0. To learn which words the reset let
+through, read them back, or load again from word 0.
 
 After a core reset the input streams stay closed (every input ``tready`` low)
 until software writes ``CMD.START``. Software first restarts all three senders
@@ -467,6 +490,34 @@ reset, at the fifth rising ``pclk`` edge after ``presetn`` rises.
 At power-up, ``rst_n`` must stay low until ``presetn`` has been high for four
 ``pclk`` cycles, so that the core leaves reset after the registers that it
 reads.
+
+Test mode
+---------
+
+``test_mode`` must be low in functional operation. While it is high, the chip
+enable and write enable of every SRAM are held inactive, whatever ``scan_en``
+is, so that neither a scan shift nor a capture reads or writes a memory. With
+``scan_en`` low the logic still runs, but no memory is read or written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation with ``test_mode`` high
+     - Outcome
+   * - Weight load
+     - Every word is lost, and the word stored before at its address stays.
+       ``LOAD_COUNT`` still counts the words.
+   * - Read-back
+     - Completes as usual, but ``WDATA0`` to ``WDATA3`` hold an undefined
+       word, because a memory's read data is undefined after a cycle in
+       which its chip enable was inactive.
+   * - Strip
+     - ``m_pix_tdata`` and ``m_hid_tdata`` are undefined, because the line
+       buffers, the warp window and the weights read nothing.
+
+Once ``test_mode`` is low again, the memories hold the words stored before it
+rose, and a read-back returns them. Load again any word that was written while
+``test_mode`` was high.
 
 Scan
 ----

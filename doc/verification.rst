@@ -25,14 +25,27 @@ netlists of both levels, with these runs:
      - one strip at full rate, which gives the cycle count and the activity
        for power
    * - ``idle``, ``halfrate``
-     - a reduced strip after an idle gap, and one at half the pixel rate
+     - a reduced strip after an idle gap, and one at half the pixel rate.
+       ``idle`` also loads and reads back a word with ``test_mode`` high
    * - ``warp``
      - motion vectors at and beyond their limit and at the strip's edges,
-       and misplaced framing
+       misplaced framing, and read-backs during a load and in every
+       sixteenth of a row
    * - ``resets``
      - products, scales and shifts at their extremes, with core and APB
        resets at several phases of a strip, and 40 read-backs each met by a
-       core reset at another point of its flight
+       core reset at another point of its flight. Core resets at each edge
+       around a weight word's fourth transfer and across the copy of
+       ``LOAD_COUNT``, and ``WDATA`` read after an APB reset that met a
+       read-back
+
+Read-backs are checked in a way that does not depend on the schedule's
+timing. During a strip, the bench measures the period of the output rows and
+splits each row into 16 slots. Each read-back waits for a slot in which no
+read-back of the current round has started, and all four ``WDATA`` words are
+compared with the stored word. ``warp`` fails when its strip's read-backs do
+not cover every slot at least once. During the weight loads of ``warp`` and
+``resets``, words already written are read back while the load goes on.
 
 The tile's sign-off also runs ``tb/dnr_tile_tb.sv`` on ``dnr_tile`` alone,
 because the top's sequencer never sends a parameter word inside a group,
@@ -85,7 +98,8 @@ a simulation past its time limit) fails. Outputs go to ``build/checks/``.
      - the chain shifts every bit through, with no mismatch or unknown
    * - ``top-scan``
      - netlists of the top's last database and of the tile
-     - all 20 chains shift every bit through, with no mismatch or unknown
+     - all 20 chains shift every bit through, with no mismatch or unknown,
+       and no SRAM is enabled at any clock edge of the shift
    * - ``reset-check``
      - RTL of the top and its tiles, then both synthesized netlists
      - no control output is unknown after reset
@@ -152,6 +166,12 @@ A mismatch or an unknown value fails. The walking one catches a chain whose
 length is off by a multiple of four, which the 0011 pattern alone would pass,
 and the phases differ between chains, so that one chain's bits cannot pass
 for another's.
+
+At the top, a checker bound into each SRAM model counts the clock edges at
+which its chip enable or write enable is high or unknown. The shift fails
+unless all 19 memories are watched and none is enabled. The case
+``top-scan-case-test-mode-low`` runs the same shift with ``test_mode`` low,
+where the memories' enables follow the chains, and must fail.
 
 The netlists run on the kit's cell models with zero delays and without timing
 checks. The kit models the regular Vt only, so the check makes renamed copies

@@ -12,7 +12,9 @@ module dnr_top_tb;
   localparam int HALF_RATE = 80;
   localparam longint RUN_LIMIT = 50000;
   localparam int IDLE_CYCLES = 2000;
-  localparam int READBACK_PAUSE = 30;
+  localparam int ROW_SLOTS = 16;
+  localparam int LOAD_COUNT_LAG = 36;  // words in 10 pclk cycles at one transfer a cycle
+  localparam int MEMORY_WORDS = 768;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -420,6 +422,19 @@ module dnr_top_tb;
     end
   end
 
+  // Time the output rows, so that a read-back can be placed within a row
+  longint row_out_cycle = -1;
+  longint row_out_period = 0;
+
+  always @(posedge clk) begin : row_timing
+    if (m_pix_tvalid === 1'b1 && m_pix_tready === 1'b1 && m_pix_tlast === 1'b1 && !before_reset) begin
+      if (row_out_cycle >= 0) begin
+        row_out_period = cycle - row_out_cycle;
+      end
+      row_out_cycle = cycle;
+    end
+  end
+
   // Port rules outside the strip data
   always @(posedge clk) begin : port_rules
     if (closing && cycle - fall_cycle + 1 >= 4) begin
@@ -648,8 +663,10 @@ module dnr_top_tb;
 
   // Send words over s_pix, four transfers a word, then a partial word
   task automatic send_words(input int words, input int partial, input bit alternate, input bit random_framing,
-                            input int checkpoint);
+                            input int checkpoint, input bit read_back = 1'b0);
     logic [127:0] word;
+    int           target;
+    int           count;
     pix_source.clear();
     for (int index = 0; index < words; index++) begin
       word = memory_word(index, alternate);
@@ -673,15 +690,35 @@ module dnr_top_tb;
     end
 
     pix_source.enable = 1'b1;
+
+    // Read back words that the load has already written while it goes on. The word before the last complete
+    // one is safe, because a request takes several pclk cycles to reach the memory.
+    count = 0;
+    while (read_back && pix_source.accepted + 64 < 4 * words + partial) begin
+      target = int'(pix_source.accepted / 4) - 2 - count % 5;
+      if (target >= 0 && target < MEMORY_WORDS) begin
+        word = memory_word(target, alternate);
+        apb_write(REG_WADDR, 32'(target));
+        for (int part = 0; part < 4; part++) begin
+          apb_expect(REG_WDATA0 + 12'(4 * part), word[32*part +: 32]);
+        end
+        count++;
+      end
+      wait_pclk(1 + count % 3);
+    end
+    if (read_back) begin
+      note($sformatf("%0d read-backs in load mode", count));
+    end
+
     wait (pix_source.accepted >= 4 * words + partial);
     pix_source.enable = 1'b0;
     note($sformatf("%0d words and %0d more transfers sent by cycle %0d", words, partial, cycle));
   endtask
 
-  task automatic load_weights(input bit random_framing);
+  task automatic load_weights(input bit random_framing, input bit read_back = 1'b0);
     begin_phase("weight load");
     enter_load_mode();
-    send_words(WEIGHT_WORDS, 0, 1'b0, random_framing, 0);
+    send_words(WEIGHT_WORDS, 0, 1'b0, random_framing, 0, read_back);
     leave_load_mode();
     apb_expect(REG_LOAD_COUNT, WEIGHT_WORDS);
   endtask
@@ -957,7 +994,8 @@ module dnr_top_tb;
   endtask
 
   task automatic run_idle();
-    real from_ns;
+    real         from_ns;
+    logic [31:0] data;
     check_registers();
 
     begin_phase("idle, armed with no stream data");
@@ -969,6 +1007,24 @@ module dnr_top_tb;
     outputs_quiet = 1'b0;
     apb_expect(REG_STATUS, ARMED, ARMED | BUSY | LOADING | CORE_RESET);
     apb_expect(REG_IRQ_STATUS, 32'h0);
+
+    // With test_mode high every memory is held inactive, so a read-back returns no stored word and a loaded
+    // word is lost, although LOAD_COUNT counts it. The words stored before are read back once it falls.
+    begin_phase("test_mode high with scan_en low");
+    test_mode = 1'b1;
+    apb_write(REG_WADDR, 32'd2);
+    for (int word = 0; word < 4; word++) begin
+      apb_read(REG_WDATA0 + 12'(4 * word), data);
+      note($sformatf("WDATA%0d with test_mode high: %h", word, data));
+    end
+    apb_expect(REG_STATUS, 32'h0, READBACK);
+    enter_load_mode();
+    send_words(1, 0, 1'b1, 1'b0, 0);
+    leave_load_mode();
+    apb_expect(REG_LOAD_COUNT, 32'd1);
+    test_mode = 1'b0;
+    check_readback(0, memory_word(0));
+    check_readback(2, memory_word(2, 1'b1));
   endtask
 
   task automatic run_halfrate();
@@ -1007,24 +1063,56 @@ module dnr_top_tb;
     end
   endtask
 
-  // Read back two words in turn until the last row comes out. A request that meets the start of a layer's
-  // weight reads waits for the next layer change, and with a 64-column strip a pause of READBACK_PAUSE pclk
-  // cycles sets many requests two layer changes after the one at which the word before was served.
-  task automatic readback_series(input int first_word, input int strips);
-    logic [127:0] word;
-    int           index;
-    int           count;
+  function automatic int row_slot();
+    longint slot;
+    slot = (cycle - row_out_cycle) * ROW_SLOTS / row_out_period;
+    return slot < ROW_SLOTS ? int'(slot) : ROW_SLOTS - 1;
+  endfunction
+
+  // Read back words across the memory until the last row comes out. Once the output rows have a period, each
+  // read-back waits for a slot of the row in which none has started yet, so the requests meet every phase of
+  // the schedule whatever its timing.
+  task automatic readback_sweep(input int first_word, input int words, input int strips, input bit every_slot);
+    logic [127:0]         word;
+    logic [ROW_SLOTS-1:0] slots;
+    int                   index;
+    int                   count;
+    int                   rounds;
+    int                   waits;
+    slots = '0;
     count = 0;
+    rounds = 0;
     while (pix_count < strips * strip_pixels - strip_width) begin
-      index = first_word + count % 2;
+      index = (first_word + 97 * count) % words;
       word = memory_word(index);
+
+      // Find a slot not yet taken in this round
+      if (row_out_period > 0) begin
+        for (int step = 0; step < 4 * ROW_SLOTS && slots[row_slot()]; step++) begin
+          wait_cycles(int'(row_out_period / (2 * ROW_SLOTS)) + 1);
+        end
+        slots[row_slot()] = 1'b1;
+        if (slots == '1) begin
+          rounds++;
+          slots = '0;
+        end
+      end
+
       apb_write(REG_WADDR, 32'(index));
-      apb_expect(REG_WDATA0, word[31:0]);
-      apb_expect(REG_WDATA0 + 12'd12, word[127:96]);
-      wait_pclk(READBACK_PAUSE);
+      waits = 0;
+      for (int part = 0; part < 4; part++) begin
+        apb_expect(REG_WDATA0 + 12'(4 * part), word[32*part +: 32]);
+        waits += response_waits;
+      end
+      if (count % 16 == 0) begin
+        note($sformatf("read-back %0d: word %0d in %0d wait states", count, index, waits));
+      end
       count++;
     end
-    note($sformatf("%0d read-backs of words %0d and %0d during the strip", count, first_word, first_word + 1));
+    note($sformatf("%0d read-backs during the strip, %0d times over all %0d row slots", count, rounds, ROW_SLOTS));
+    if (every_slot && rounds == 0) begin
+      error($sformatf("the read-backs reached only row slots %b", slots));
+    end
   endtask
 
   task automatic run_warp();
@@ -1042,7 +1130,7 @@ module dnr_top_tb;
     hid_source.set_framing(5, 1'b0, 1'b1);
     enter_load_mode();
     hid_source.enable = 1'b1;
-    send_words(770, 0, 1'b0, 1'b1, 300);
+    send_words(770, 0, 1'b0, 1'b1, 300, 1'b1);
     if (hid_source.accepted != 0) begin
       error($sformatf("%0d s_hid transfers accepted in load mode", hid_source.accepted));
     end
@@ -1099,7 +1187,7 @@ module dnr_top_tb;
     for (int word = 0; word < 4; word++) begin
       apb_expect(REG_WDATA0 + 12'(4 * word), weights[517][32*word +: 32]);
     end
-    readback_series(700, 1);
+    readback_sweep(700, MEMORY_WORDS, 1, 1'b1);
 
     // The strip still matches, and DONE follows IRQ_ENABLE
     wait_outputs();
@@ -1160,6 +1248,19 @@ module dnr_top_tb;
     rst_n = 1'b1;
   endtask
 
+  // Pulse rst_n from a quarter into the cycle after the next s_pix transfer, and return the transfers taken
+  // by then
+  task automatic pulse_core_reset(output longint taken);
+    wait_transfer_edge(0, 0.25);
+    rst_n = 1'b0;
+    closing = 1'b1;
+    load_window = 1'b0;
+    taken = pix_source.accepted;
+    wait_pclk(2);
+    release_core_reset(0);
+    wait_pclk(6);
+  endtask
+
   task automatic check_kept(input logic [31:0] ctrl_value, input logic [31:0] waddr_value);
     wait_pclk(4);
     apb_expect(REG_STATUS, 32'h0, CORE_RESET | ARMED | LOADING);
@@ -1211,6 +1312,73 @@ module dnr_top_tb;
     apb_write(REG_STRIP, strip_register());
     apb_write(REG_IRQ_ENABLE, IRQ_FRAMING);
 
+    // A word is written when its fourth transfer comes before rst_n falls, and lost when it comes at one of the
+    // three edges after. rst_n falls a quarter into the cycle after transfer 4 * last + 3 + offset of a
+    // continuous load, so the fourth transfer of word last comes at edge -offset after the fall.
+    begin_phase("core reset at the fourth transfer of a word");
+    for (int offset = -3; offset <= 1; offset++) begin
+      int           last;
+      longint       taken;
+      logic [127:0] word;
+      logic [31:0]  count;
+      last = 11 + offset;
+      enter_load_mode();
+      pix_source.clear();
+      for (int index = 0; index < last + 2; index++) begin
+        word = memory_word(index, 1'b1);
+        for (int part = 0; part < 4; part++) begin
+          pix_source.push(word[32*part +: 32], 1'b0, 1'b0);
+        end
+      end
+      pix_source.enable = 1'b1;
+      wait (pix_source.accepted >= 4 * last + 3 + offset);
+      pulse_core_reset(taken);
+      apb_read(REG_LOAD_COUNT, count);
+      note($sformatf("fourth transfer of word %0d at edge %0d after rst_n fell: LOAD_COUNT reads %0d", last,
+                     -offset, count));
+      check_readback(last - 1, memory_word(last - 1, 1'b1));
+      check_readback(last, memory_word(last, offset >= 0));
+      arm();
+    end
+
+    // After a core reset LOAD_COUNT keeps the count that last crossed, up to LOAD_COUNT_LAG words short, until
+    // the next load has written a word
+    begin_phase("LOAD_COUNT across a core reset");
+    for (int step = 0; step < 7; step++) begin
+      longint      taken;
+      longint      written;
+      logic [31:0] count;
+      enter_load_mode();
+      pix_source.clear();
+      for (int index = 0; index < 80; index++) begin
+        for (int part = 0; part < 4; part++) begin
+          pix_source.push(weights[index][32*part +: 32], 1'b0, 1'b0);
+        end
+      end
+      pix_source.enable = 1'b1;
+      wait (pix_source.accepted >= 200 + 15 * step);
+      pulse_core_reset(taken);
+      written = taken / 4;
+      apb_read(REG_LOAD_COUNT, count);
+      note($sformatf("rst_n fell after %0d words: LOAD_COUNT reads %0d", written, count));
+      if (count > written || written - count > LOAD_COUNT_LAG) begin
+        error($sformatf("LOAD_COUNT reads %0d after a core reset that met word %0d", count, written));
+      end
+      arm();
+      wait_register(REG_STATUS, LOADING, LOADING, 20, "LOADING");
+      wait_pclk(20);
+      apb_expect(REG_LOAD_COUNT, count);
+      pix_source.clear();
+      for (int part = 0; part < 4; part++) begin
+        pix_source.push(weights[0][32*part +: 32], 1'b0, 1'b0);
+      end
+      pix_source.enable = 1'b1;
+      wait (pix_source.accepted >= 4);
+      wait_pclk(10);
+      apb_expect(REG_LOAD_COUNT, 32'd1);
+      pix_source.enable = 1'b0;
+    end
+
     // Core reset in load mode just after the fourth transfer of a word, then reload
     begin_phase("core reset in load mode");
     enter_load_mode();
@@ -1225,10 +1393,10 @@ module dnr_top_tb;
     core_reset_at(0, 0.25, 32'h1);
     release_core_reset(0);
     apb_expect(REG_STATUS, 32'h0, ARMED | LOADING);
-    check_kept(32'h1, 32'h0);
+    check_kept(32'h1, 32'd12);
     apb_write(REG_CTRL, 32'h0);
     arm();
-    load_weights(1'b0);
+    load_weights(1'b0, 1'b1);
 
     // Reset while the inputs stream, then restart with two strips back to back under output stalls
     begin_phase("core reset while the inputs stream");
@@ -1291,9 +1459,25 @@ module dnr_top_tb;
     apb_expect(REG_IRQ_STATUS, 32'h0);
     apb_expect(REG_LOAD_COUNT, 32'h0);
     apb_expect(REG_CMD, 32'h0);
-    apb_expect(REG_STATUS, BUSY, BUSY);
+    apb_expect(REG_STATUS, BUSY, BUSY | READBACK);
+
+    // The read-back that the APB reset met is dropped, so WDATA reads 0 with one wait state, also once the
+    // core has passed the layer change at which it would have served the read
+    begin_phase("WDATA after an APB reset with a read-back pending");
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int part = 0; part < 4; part++) begin
+        apb_expect(REG_WDATA0 + 12'(4 * part), 32'h0);
+        if (response_waits != 1) begin
+          error($sformatf("WDATA%0d read took %0d wait states after the APB reset", part, response_waits));
+        end
+      end
+      apb_expect(REG_STATUS, 32'h0, READBACK);
+      if (pass == 0) begin
+        wait_pclk(80);
+      end
+    end
     apb_write(REG_IRQ_ENABLE, IRQ_FRAMING);
-    readback_series(0, 1);
+    readback_sweep(0, WEIGHT_WORDS, 1, 1'b0);
     apb_write(REG_WADDR, 32'd100);
 
     // The first strip keeps the width and height that it captured, and its last beat waits
