@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
-plan added cases S1 to S3. Each row gives the failing case, its severity, the
+plan added cases S1 to S3, and a reading of the signed-off block for its
+hand-off added cases F1 to F6. Each row gives the failing case, its severity, the
 fix that the design now carries (or why there is none) and the test or run
 that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -121,3 +122,79 @@ that covers it. Bench runs are named by their ``+test`` argument.
        registers and memory accesses stop before the logic is reset.
      - ``resets``; static timing covers every path from the synchronizer
        outputs.
+   * - F1
+     - The outlines were frozen with the RTL, but no limit held them, so a
+       later change could grow either die and still sign off.
+     - Low
+     - The sign-off limits carry the frozen outlines as goals on the die
+       area: the tile at most 3,834 um2 and the top at most 152,883 um2.
+     - The goals item of both levels' whole sign-off runs.
+   * - F2
+     - The tile signed off at +23.9 ps and the top at +28.2 ps, but the same
+       layouts timed flat gave +6.8 ps at SS, so a later change could fail
+       the chip while both levels passed.
+     - High
+     - The difference lay in the flat session, not in the budgets or the
+       tile's views. Its constraints counted the top's port budgets from the
+       mean clock arrival over every flop of the flat netlist, about 20 ps
+       later than the top's own, its timer counted inputs that switch
+       together, and it read the flow's parasitics. Timed from the top's own
+       reference, with inputs one by one and the sign-off's parasitics, the
+       flat worst slack lies within 0.1 ps of the tile's sign-off, and the
+       paths across the tiles' pins within 6 ps of the top's.
+     - ``make flat-compare`` after both whole runs, which fails when the
+       flat worst slack lies more than 3 ps below the levels' own, and its
+       case with inputs counted together, which must fail.
+   * - F3
+     - The run records gave the worst slack of each level, but not the
+       paths behind it.
+     - Low
+     - The worst setup and hold paths of each level and mode stand in the
+       run records, each with what dominates it and what would be tried
+       next.
+     - The whole sign-off runs of the final layouts.
+   * - F4
+     - ``test_mode`` reached no logic, and in scan shift the chip and write
+       enables of all 19 SRAMs followed the chain contents, so every shift
+       read and wrote the memories at random.
+     - High
+     - While ``test_mode`` is high, each SRAM wrapper holds its memory's chip
+       enable and write enable low. Both SDCs hold ``test_mode`` by case
+       analysis, and its allowance as an unread input is gone.
+     - The top's scan shift, which counts every clock edge at which a memory
+       is enabled (none of 19 with ``test_mode`` high) and must fail with
+       ``test_mode`` low; ``idle`` loads and reads back a word with
+       ``test_mode`` high.
+   * - F5
+     - The interface specification left four cases open: a weight word whose
+       fourth transfer meets a core reset, ``LOAD_COUNT`` after a core reset
+       ends load mode, ``WDATA`` after an APB reset that meets a pending
+       read-back, and ``test_mode`` high with ``scan_en`` low, which now
+       holds every SRAM inactive.
+     - Medium
+     - The specification gives each outcome as the RTL has it. A word is
+       kept only when its fourth transfer comes before ``rst_n`` falls.
+       ``LOAD_COUNT`` keeps the value that last crossed, up to 10 ``pclk``
+       cycles behind, until the next load writes a word. An APB reset
+       abandons the read-back and ``WDATA`` reads 0. ``test_mode`` must be
+       low, and while it is high loaded words are lost and read-backs return
+       an undefined word. The RTL was not changed.
+     - ``resets`` resets the core at each edge around a fourth transfer and
+       at seven points of the ``LOAD_COUNT`` copy, and reads ``WDATA`` after
+       an APB reset. ``idle`` loads and reads back a word with ``test_mode``
+       high. Each check fails on a copy of the RTL with that behaviour
+       broken.
+   * - F6
+     - The read-backs during a strip ran with a fixed pause of 30 ``pclk``
+       cycles, tuned to the layer timing of a 64-column strip. The read-back
+       checks depended on that one timing, so a change of the schedule could
+       let a mutant of the read-back logic survive unseen, and no read-back
+       met the writes of a load.
+     - Medium
+     - Each read-back during a strip waits for a sixteenth of the output row
+       in which none has started yet, and all four ``WDATA`` words are
+       compared. During loads, words already written are read back while the
+       load goes on.
+     - ``warp``, which fails unless its read-backs cover all 16 slots of a
+       row, and ``resets``. A copy of the RTL whose read-back ignores the
+       load's writes passed the old bench and fails both runs.
