@@ -276,3 +276,70 @@ Hold
 Every minimum delay is 0: data launched at a clock edge reaches the other
 level no earlier than that edge. Each level then closes hold against its own
 clock tree alone, and flat timing across both levels checks what remains.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the top with its sixteen tiles as one netlist, at
+SS and FF in both modes, and ``make flat-compare`` sets the result beside each
+level's own sign-off. In ``make signoff`` it reads the netlists and
+parasitics that the two sign-off runs exported and extracted. Three rules
+keep the flat result comparable with the levels:
+
+- The top's port budgets count from the mean clock arrival at the top's own
+  registers, the tiles' flops and the memories left out, as in the top's
+  sign-off. Over every flop of the flat netlist the mean lies about 20 ps
+  later at SS, and it moved every budget of the top's ports by that much.
+- The timer takes the inputs of a gate one by one, as the sign-off's does.
+  Counting inputs that switch together made the tiles' adder paths up to
+  15 ps slower in the flat netlist than in the tile alone.
+- The parasitics are the sign-off's extraction. The flow's own extraction
+  reads the tiles' worst paths about 5 ps slower.
+
+The flat worst slack may lie at most 3 ps below the worse of the two
+levels' own worst slack, for setup at SS and hold at FF in both modes. The
+worst flat paths are those of the tile's own sign-off, repeated in its
+copies.
+
+The chain hop around the keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path of the hop from tile 8 to tile 9 shares the core clock
+cycle as follows at SS. The clock skew is the launch register's late clock
+arrival less the capture register's early arrival, after reconvergence
+pessimism is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the hop
+     - Plan (ps)
+     - Flat, at SS (ps)
+   * - tile 8, clock to ``wt_out`` pin
+     - 263
+     - 165
+   * - top wire, pin to pin through three repeaters
+     - 95
+     - 135
+   * - tile 9, ``wt_in`` pin to register, setup included
+     - 263
+     - 135
+   * - clock skew between the two registers
+     - 30
+     - 59
+   * - uncertainty
+     - 21
+     - 21
+   * - margin and slack
+     - 22
+     - 179
+   * - total
+     - 694
+     - 694
+
+The tiles need less than their budgets, and the hop keeps 179 ps of slack
+although its wire and its skew exceed the plan's shares. The tile budgets
+are kept, because they are what each tile copy closes against, and the
+top's part then has 147 ps. Each level's own sign-off bounds the hop: the
+top, timed by the tile's views, gives it +175 ps, and the tile's own
+sign-off leaves +65 ps on ``wt_out`` and +70 ps on ``wt_in``.
