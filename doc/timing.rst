@@ -337,9 +337,13 @@ pessimism is removed.
      - 694
      - 694
 
-The tiles need less than their budgets, and the hop keeps 179 ps of slack
-although its wire and its skew exceed the plan's shares. The tile budgets
-are kept, because they are what each tile copy closes against, and the
-top's part then has 147 ps. Each level's own sign-off bounds the hop: the
-top, timed by the tile's views, gives it +175 ps, and the tile's own
-sign-off leaves +65 ps on ``wt_out`` and +70 ps on ``wt_in``.
+The budgets add up to the period port by port: the 410 ps outside a tile
+and the 263 ps inside it, with the 21 ps of uncertainty, make 694 ps, and
+two tiles' 263 ps leave the top 147 ps of the hop for wire, skew and margin.
+On this hop the wire and the skew take 194 ps, more than the plan's
+shares, and the tiles' unused shares cover it. Each level's own sign-off
+bounds the result: the top, timed by the tile's views, gives the hop
++175 ps, and the tile's own sign-off leaves +65 ps on ``wt_out`` and +70 ps
+on ``wt_in``, against +179 ps flat. The two hops between rows of the field
+(tile 5 to tile 6 and tile 10 to tile 11) are the chain's worst, at +136 ps
+and +131 ps flat.

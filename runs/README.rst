@@ -249,3 +249,53 @@ this file give the causes and fixes.
      - 0
      - 0
      - 7,872
+   * - top with the SRAM enables held in test mode, 5 ps repair target (``block_review.rst``)
+     - 6d149a0
+     - top
+     - GDS
+     - +15.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     -
+   * - the same with a 25 ps repair target (``block_review.rst``)
+     - ad74bc0
+     - top
+     - GDS; sign-off timing PASS at +32.8 / +7.8
+     - +30.6
+     - 0
+     - +7.9
+     - 0
+     - 0
+     -
+   * - top sign-off, whole, with ``--record`` (``block_review.rst``)
+     - ad74bc0
+     - top
+     - sign-off: FAIL on levels alone (tile run predated the wrapper change)
+     - +32.8
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 7,659
+   * - flat timing against both levels (``flat_timing.rst``)
+     - 7505d82
+     - tile and top
+     - flat compare: PASS, flat within 0.1 ps of the tile
+     - +24.0
+     - 0
+     - +5.6
+     -
+     -
+     -
+   * - ``make signoff`` from a clean clone after the block review (``make_signoff.rst``)
+     - 7505d82
+     - tile and top
+     - sign-off: PASS at both levels, flat compare and own checks passed
+     - +23.9 / +32.8
+     - 0
+     - +5.7 / +7.8
+     - 0
+     - 0
+     - 2,388 / 7,659
