@@ -110,9 +110,15 @@ a simulation past its time limit) fails. Outputs go to ``build/checks/``.
      - DEF of the top's last database, and the tile's
      - the same limits, for the top alone and with its 16 tiles
    * - ``flat-timing``
-     - final netlists and SPEF of the top and the tile, both SDCs
+     - final netlists and SPEF of the top and the tile, both SDCs; in
+       ``make signoff`` those that the two sign-off runs exported and
+       extracted
      - setup and hold met at SS and FF in both modes, with every tile copy
        linked to its gates and every loaded net annotated
+   * - ``flat-compare``
+     - the flat sessions' logs and both levels' sign-off timing tables
+     - the flat worst slack at most 3 ps below the worse level's own, for
+       setup at SS and hold at FF in both modes
    * - ``power-figures``
      - final netlists and SPEF, activity of the ``workload``, ``idle`` and
        ``halfrate`` runs on those netlists
