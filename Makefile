@@ -54,6 +54,7 @@ PLACE_dnr_top := $(TILE_VIEWS) flow/common/scan.tcl $(TOP_HELPERS)
 include tools/equiv.mk
 include tools/flat.mk
 include tools/power.mk
+include tools/handoff.mk
 
 top: top-place
 top-synth: $(TOP)/1_synth.v
@@ -130,33 +131,43 @@ $(TOP)/views/dnr_top_%.lib: $(TOP)/stamps/views
 	@echo "timing view: dnr_top $*"
 	@$(call layout,dnr_top,views,views_$*,CORNER=$$(echo $* | tr a-z A-Z))
 
-# hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
+# hand-off package of both levels
+# The constraints are written first, with the port budgets' reference
+# resolved on each routed level, and the package script then collects the
+# views, the power table and the model and writes the manifest.
+COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain --untracked-files=no),+modified)
 .PHONY: views
-views: $(TILE_VIEWS) $(TILE)/6_final.gds $(TOP_VIEWS) $(TOP)/6_final.gds
-	@rm -rf $(HANDOFF)
+views: $(TILE_VIEWS) $(TILE)/6_final.gds $(TOP_VIEWS) $(TOP)/6_final.gds $(POWER)/figures.txt
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF)/dnr_tile $(HANDOFF)/dnr_top $(HANDOFF_WORK)
 	@for level in dnr_tile dnr_top; do \
-		mkdir -p $(HANDOFF)/$$level; \
-		cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-		cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
-		cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-		cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level\_*.lib $(HANDOFF)/$$level/; \
-		cp constraints/$$level\_func.sdc constraints/$$level\_shift.sdc $(HANDOFF)/$$level/; \
+		for mode in func shift; do \
+			echo "constraints: $$level $$mode"; \
+			$(call handoff_constraints,$${level},$${mode}) || exit 1; \
+			grep '^handoff constraints: .* from ' $(HANDOFF_WORK)/$${level}_$${mode}_sdc.log; \
+		done; \
 	done
-	@ls -l $(HANDOFF)/*
+	@python3 scripts/handoff_package.py --build $(BUILD) --power $(POWER)/figures.txt \
+		--platform $(FLOW_HOME)/platforms/asap7 --out $(HANDOFF)
+
+$(POWER)/figures.txt:
+	@$(MAKE) power-figures
 
 # Rebuild every level to GDS, then run sign-off on each and the project's own
 # checks. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS :=
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) tile top top-gds views || status=1; \
-	signoff run signoff/dnr_tile.toml || status=1; \
-	signoff run signoff/dnr_top.toml || status=1; \
+	$(MAKE) tile top top-gds || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/dnr_tile.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/dnr_top.toml || status=1; \
 	$(MAKE) flat-timing flat-compare FLAT_SOURCE=signoff || status=1; \
 	$(MAKE) -k power-figures tile-scan top-scan reset-check tile-mix top-mix || status=1; \
 	$(MAKE) power-map || status=1; \
-	for case in power-case-window power-map-case-tiles power-map-case-east top-scan-case-test-mode-low flat-compare-case-joint; do \
+	$(MAKE) views handoff-timing handoff-compare || status=1; \
+	for case in power-case-window power-map-case-tiles power-map-case-east top-scan-case-test-mode-low flat-compare-case-joint handoff-case-no-reference; do \
 		if $(MAKE) $$case; then echo "FAIL $$case passed"; status=1; else echo "PASS $$case failed as it must"; fi; \
 	done; \
 	python3 scripts/check_floorplan.py dnr_tile --def $(TILE)/6_final.def || status=1; \
