@@ -14,7 +14,7 @@ CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 MODEL_FILES = ("model/dnr_model.py", "model/gen_cases.py")
 MODEL_CASES = ("workload", "halfrate", "backpressure", "warp", "requant", "reset")
-DOCUMENTS = ("doc/integration.rst", "doc/interface.rst")
+DOCUMENTS = ("doc/integration.rst", "doc/tables/dnr_top_layout.rst", "doc/interface.rst")
 POWER_RUNS = (("workload", "full load"), ("idle", "idle"), ("halfrate", "half rate"))
 
 
@@ -151,7 +151,7 @@ def main():
         for path in files:
             copy(path, out / "model" / "cases" / case / path.name)
     for name in DOCUMENTS:
-        copy(name, out / "doc" / pathlib.Path(name).name)
+        copy(name, out / name)
     print("  model, vectors and notes copied")
 
     # manifest
