@@ -1,88 +1,373 @@
 Integration notes
 =================
 
-The denoiser is delivered as the hardened top level ``dnr_top``, which holds
-its sixteen ``dnr_tile`` instances and its 19 SRAMs. The chip places one
-instance for each plane of the biplane system. This note gives what the chip
-team needs beyond the port list of the interface specification.
+The denoiser is delivered as the hardened block ``dnr_top``, which holds its
+sixteen ``dnr_tile`` instances and its 19 SRAMs. The chip places one instance
+for each plane of the biplane system. This guide gives what you need to place,
+supply, clock, time and test the block from the hand-off package alone. The
+behaviour at the ports and the registers is specified in the interface
+specification (``doc/interface.rst``, which the package carries too).
 
-Views
------
+Package
+-------
 
-``make`` builds the views of both levels into ``build/``.
+``make views`` builds the package into ``build/handoff/``. Every file is named
+after its level and view, and ``MANIFEST`` gives the SHA-256 of each file and
+the commit that it was built from.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Tile
-     - Top
-   * - Netlist
-     - ``build/dnr_tile/6_final.def`` and the netlist written from it
-     - ``build/dnr_top/6_final.def`` and the netlist written from it
-   * - Abstract
-     - ``build/dnr_tile/views/dnr_tile.lef``
-     - written by the top's flow once it is routed
-   * - Timing
-     - ``build/dnr_tile/views/dnr_tile_{ss,tt,ff}.lib``, one corner a session
-     - as for the tile
-   * - Constraints
-     - ``constraints/dnr_tile_func.sdc``, ``constraints/dnr_tile_shift.sdc``
-     - ``constraints/dnr_top_func.sdc``, ``constraints/dnr_top_shift.sdc``
-   * - Layout
-     - ``build/dnr_tile/6_final.gds``
-     - ``build/dnr_top/6_final.gds``
+   * - File
+     - Contents
+   * - ``dnr_top/dnr_top.gds``
+     - Layout of the block, with the tiles' and the standard cells' layouts
+       merged in. The SRAMs are empty cells named ``fakeram_256x128`` and
+       ``fakeram_256x64``, to be replaced by the memories' own layouts.
+   * - ``dnr_top/dnr_top.lef``
+     - Abstract: pins, supply straps and obstructions on M1 to M7
+   * - ``dnr_top/dnr_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing view of each corner, written in a session of its own from the
+       routed block with its clock tree
+   * - ``dnr_top/dnr_top.v``
+     - Final netlist, filler cells left out
+   * - ``dnr_top/dnr_top.spef``
+     - Parasitics extracted from the routed block
+   * - ``dnr_top/dnr_top_func.sdc``, ``dnr_top/dnr_top_shift.sdc``
+     - Constraints of the functional and the scan-shift mode, stand-alone
+   * - ``dnr_tile/...``
+     - The same views of the tile, which the top's netlist instantiates and
+       which its timing reads
+   * - ``power.rst``
+     - The three power figures, with the memories' estimate beside them
+   * - ``model/dnr_model.py``, ``model/gen_cases.py``, ``model/cases/``
+     - The bit-exact NumPy model, the generator of its test vectors, and the
+       vectors of six cases
+   * - ``doc/integration.rst``, ``doc/interface.rst``
+     - This guide and the interface specification
 
-The timing views are written from an SDC without ``set_driving_cell``, so
-the arcs of the clock port do not include the driver of the sign-off
-constraints. The tile's views carry its clock tree: its insertion delay is
-238 ps at SS, 166 ps at TT and 125 ps at FF, measured by the sign-off run of
-the tile.
+The package names the kit's files that it rests on and does not carry them:
+the ASAP7 standard-cell Liberty of the R, L and SL flavours at SS, TT and FF,
+and the LEF and Liberty of ``fakeram_256x128`` and ``fakeram_256x64``.
+``MANIFEST`` lists them with their checksums under ``kit:asap7/``, so that
+you can check that your copies are the ones that the block was signed off
+with.
 
-Clocks and resets
------------------
+Layout
+------
 
-``clk`` (1.44 GHz) and ``pclk`` (100 MHz) are asynchronous to each other.
-Both must run while their resets are asserted, because each reset is
-synchronized on assertion as well as release. At power-up, hold ``rst_n``
-low until ``presetn`` has been high for four ``pclk`` cycles, so that the
-core leaves reset after the APB registers that it reads.
+The die is a 2:1 rectangle of 552.960 x 276.480 um. The SRAMs form a band on
+the west side, and the tiles a field of three rows east of it, with the
+keep-out in the middle row. The tables below are written by
+``scripts/layout_tables.py`` from the routed DEF and the abstract
+(``make layout-tables``).
 
-After a core reset alone, the input streams stay closed until software
-writes ``CMD.START``. Restart the three senders at the same strip before
-that write.
+.. include:: tables/dnr_top_layout.rst
 
-Port timing
------------
+Every signal pin is on M4 (west and east edges) or M5 (north edge), at the
+edge of the die. The input streams enter on the west edge and the output
+streams leave on the east edge, each bus in bit order. The APB port, the
+clocks, the resets and the test ports are on the north edge. Each core chain's
+``scan_in`` and ``scan_out`` pins lie above the tile or the flops that the
+chain serves. No pin is on the south edge.
 
-The port budgets count from the mean clock arrival at the top's port
-registers. The streams take 312 ps of input delay (278 ps for ``s_mv``) and
-347 ps of output delay, and the APB ports 5 ns each way against ``pclk``.
-The driver of every port is taken as ``BUFx4_ASAP7_75t_R`` and the load as
-10 fF. The derivations are in the timing budgets document.
+Supply
+------
 
-Power
------
+``VDD`` and ``VSS`` are vertical M7 straps across the full height of the die,
+0.544 um wide, 51 of each at a pitch of 10.8 um, with ``VSS`` half a pitch
+from ``VDD``. The straps that cross the keep-out are cut there. Connect your
+grid to the straps with V7 from M8, at every crossing if you can. The abstract
+obstructs M1 to M7 only, so M8 and M9 are free for your grid and your routing
+across the block.
 
-The top's supply pins are the vertical M7 straps across the die. The static
-drop budget of 3% a rail is shared, 1.5% in the top and 1.5% in each tile.
-The 45 x 45 um keep-out in the tile field holds no cells and no wires on any
-layer, for the chip's thermal sensor and process monitor.
+The specification allows a static drop of 3% a rail, with 3 mW for each active
+SRAM. The block takes 1.5% of it in its own grid and 1.5% in each tile's.
+Sign-off measured 0.51% in the top and 0.38% in the tile with the workload's
+activity, each with every supply strap fed at the ideal voltage. The drop of
+your grid above M7 comes on top of these figures.
+
+Keep-out
+--------
+
+The keep-out is a 45 x 45 um square at (315.738, 106.110) to (360.738,
+151.110) um, centred at (338.238, 128.610) um in the slot of row 2, column 3
+of the tile field. It holds no cell and no wire of the block on any layer,
+and the abstract leaves it open on every layer, so you can place your thermal
+sensor and process monitor there and route to them from above or through the
+gap in the M7 straps. The slot lies at 96.7% of the power density of the
+hottest tile slot at full load, sixth of the field's 17 slots. The die's
+hottest 50 um window lies in the SRAM band, outside the tile field.
+
+Clocks
+------
+
+``clk`` (1.44 GHz) and ``pclk`` (100 MHz) are asynchronous to each other. The
+block's timing views carry its clock trees, so you balance your tree to the
+block's clock pins and the views give the insertion behind them. The figures
+below are the clock's arrival at the registers after each clock pin, midway
+between early and late, from the package's own timing run
+(``runs/handoff_timing.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Sinks
+     - SS mean (skew), ps
+     - TT mean (skew), ps
+     - FF mean (skew), ps
+   * - ``dnr_top``
+     - ``clk``
+     - 8,784 registers of the top
+     - 470.7 (52.2)
+     - 357.5 (42.5)
+     - 294.4 (39.4)
+   * - ``dnr_top``
+     - ``clk``
+     - 16 tile clock pins
+     - 248.5 (17.0)
+     - 194.8 (17.1)
+     - 164.2 (17.1)
+   * - ``dnr_top``
+     - ``clk``
+     - 19 SRAM clock pins
+     - 464.0 (26.4)
+     - 355.7 (18.3)
+     - 295.2 (13.8)
+   * - ``dnr_top``
+     - ``pclk``
+     - 249 registers
+     - 136.1 (11.3)
+     - 97.4 (9.1)
+     - 76.5 (9.2)
+   * - ``dnr_tile``
+     - ``clk``
+     - 2,709 registers of one tile
+     - 232.3 (23.3)
+     - 160.8 (17.4)
+     - 121.1 (14.3)
+
+Each tile has its own tree, and the top's tree reaches every tile's clock pin
+early by that tree's insertion. At SS the tiles' pins see the clock at 248.5 ps
+and their registers at about 481 ps, 10 ps after the mean of the top's own
+registers. The SRAMs are clocked from the top's register tree, within 7 ps of
+the registers' mean. The skew figures span the earliest to the latest sink of
+each group.
+
+Port budgets
+------------
+
+The budgets below are the specification's. They count from the mean clock
+arrival at the block's registers, so your launching and capturing registers
+are assumed to see the clock when the block's registers do. Balance your tree
+so that the block's ``clk`` pin is reached 470.7 ps (SS), 357.5 ps (TT) and
+294.4 ps (FF) ahead of the registers that talk to the block, and ``pclk``
+136.1, 97.4 and 76.5 ps ahead. Every input is driven by ``BUFx4_ASAP7_75t_R``
+and every output carries 10 fF. The minimum delay of every budget is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``s_pix_*``, ``s_hid_*`` inputs, ``m_pix_tready``, ``m_hid_tready``
+     - ``clk``
+     - 312
+     -
+   * - ``s_mv_*`` inputs
+     - ``clk``
+     - 278
+     -
+   * - stream outputs, the inputs' ``tready`` included
+     - ``clk``
+     -
+     - 347
+   * - ``apb_*``
+     - ``pclk``
+     - 5,000
+     - 5,000
+   * - ``scan_in[18:0]``, ``scan_out[18:0]`` (functional mode)
+     - ``clk``
+     - 200
+     - 200
+   * - ``scan_in[19]``, ``scan_out[19]`` (functional mode)
+     - ``pclk``
+     - 5,000
+     - 5,000
+   * - every port (scan shift)
+     - ``clk``, or ``pclk`` for the APB domain
+     - 2,000
+     - 2,000
+
+In the package's SDC, each budget names its reference register with
+``-reference_pin``: ``u_feed.g_tile[3].word[94]$_DFF_P_/CLK`` for ``clk`` and
+``u_apb.strip_narrow$_DFFE_PP_/CLK`` for ``pclk``. They are the registers
+nearest the mean arrival at all three corners. A timer without
+``-reference_pin`` can add the corner's mean from the table above to each
+delay. ``rst_n`` and ``presetn`` are bounded to one period of their clock
+from the pin (694 ps and 10,000 ps) and have no hold check, because each
+enters a synchronizer.
+
+Timing the package
+------------------
+
+Time the block from the package and the kit's libraries, one corner a session:
+read the kit's standard-cell Liberty of the corner, the two SRAM views and
+``dnr_tile/dnr_tile_CORNER.lib``, then ``dnr_top/dnr_top.v`` (top module
+``dnr_top``), ``dnr_top/dnr_top.spef`` and the mode's SDC. The SDC propagates
+the clocks through the routed tree. Sign-off gave these worst slacks, and the
+package's own run agrees within 11.2 ps (``runs/handoff_timing.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``dnr_top``
+     - functional
+     - +32.8
+     - +7.8
+   * - ``dnr_top``
+     - scan shift
+     - +6,903.6
+     - +7.8
+   * - ``dnr_tile``
+     - functional
+     - +23.9
+     - +5.7
+   * - ``dnr_tile``
+     - scan shift
+     - +7,727.9
+     - +5.7
+
+Two settings of your timer matter. The kit's clock gate passes a rising edge
+only under a condition on its enables, so in scan shift, where the gates'
+test enable is held high, some timers leave the gated registers untimed.
+Remove that condition in a run-time copy of the register libraries, as the
+package's run does. Sign-off also takes a gate's inputs one by one. A timer
+that counts inputs switching together reads the tiles' adders up to 15 ps
+slower.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low and asynchronous, and each is
+synchronized to its own clock on assertion and on release. Both clocks must
+run while a reset is asserted. At power-up, hold ``rst_n`` low until
+``presetn`` has been high for four ``pclk`` cycles, so that the core leaves
+reset after the APB registers that it reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Every input ``tready`` and output ``tvalid`` goes low at the third
+       rising ``clk`` edge after the fall, the strip in flight is lost, and
+       the weights and every APB register are kept. The input streams stay
+       closed until software writes ``CMD.START``. Restart the three senders
+       at the same strip before that write.
+   * - ``presetn`` alone
+     - The APB registers return to their reset values and a pending
+       read-back is abandoned. A strip in flight completes with the height
+       and width that it captured.
+
+The interface specification, section Resets, gives every case cycle by cycle.
 
 Scan
 ----
 
-The block has 20 scan chains, all inverting, because the scan flops of the
-kit have only an inverted output. Chains 0 to 15 each pass through one tile,
-chains 16 to 18 hold the rest of the ``clk`` domain and chain 19 the
-``pclk`` domain. In scan shift, ``scan_en`` and ``test_mode`` are high and
-both clocks run at 100 MHz. The chain lengths come from the project's
-scan-shift check, which traces them in the netlist.
+The block has 20 scan chains. In scan shift, ``scan_en`` and ``test_mode``
+are high and both clocks run at 100 MHz. Chain c shifts from ``scan_in[c]``
+to ``scan_out[c]``, one bit for each rising edge of its clock. The kit's scan
+flop has only an inverted output, so a chain inverts when it holds an odd
+number of flops in the count below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Output
+   * - 0 to 15, one a tile
+     - ``clk``
+     - 2,709
+     - inverted
+   * - 16 to 18, the top's core logic
+     - ``clk``
+     - 2,928
+     - not inverted
+   * - 19, the APB registers
+     - ``pclk``
+     - 249
+     - inverted
+
+A full load of the longest chain takes 2,928 shift cycles. The project's
+scan-shift check shifted 65,643 bits through all 20 chains of the final
+netlists with no mismatch.
 
 Hold ``test_mode`` high through every scan test, in capture as in shift.
 While it is high, the chip enable and the write enable of all 19 SRAMs are
 held low, so that no shift or capture reads or writes a memory and the
-memories keep their contents through the test. Tie ``test_mode`` low in
-functional operation, because no memory is read or written while it is high.
-The scan-shift check fails if any memory is enabled during a shift with
-``test_mode`` high.
+memories keep their contents. Tie ``test_mode`` low in functional operation,
+because no memory is read or written while it is high.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells at TT (mW)
+     - Share of full load
+     - SRAMs, estimate (mW)
+   * - full load (``workload``)
+     - 153.4
+     - 100%
+     - 76.4
+   * - idle (``idle``)
+     - 13.8
+     - 9.0%
+     - 76.1
+   * - half rate (``halfrate``)
+     - 82.9
+     - 54.0%
+     - 76.2
+
+The figures come from the testbench's activity on the final netlists and
+parasitics of both levels (``make power-figures``), and the package's
+``power.rst`` gives the same table with each run's window. The specification
+allows at most 15% at idle and 60% at half rate, for the standard cells. The
+SRAMs' figure rests on their typical-only views and is an estimate.
+
+Model
+-----
+
+``model/dnr_model.py`` computes a strip bit for bit as the block does.
+``python3 model/dnr_model.py model/cases/workload`` recomputes the
+``workload`` case and compares it with the case's output vectors, which the
+block's testbench reproduced bit for bit on the RTL and the netlists.
+``python3 model/gen_cases.py --check --out model/cases`` writes every case
+again from its seed and checks that the vectors are unchanged. The model
+needs Python 3 and NumPy.
+
+Known limits
+------------
+
+- The SRAMs have typical-only views, so their delays take a 10% derate each
+  way, and their power is an estimate.
+- A read-back with ``test_mode`` high returns an undefined word (interface
+  specification, section Test mode).
+- The static drop was computed with every M7 strap fed at the ideal voltage,
+  so it leaves out your grid above M7.
+- The die's hottest window lies in the SRAM band, outside the tile field
+  where the specification puts the keep-out.
