@@ -16,34 +16,46 @@ The picture shows the routed top (`build/dnr_top/6_final.def`), drawn by `make r
 
 ## Targets and results
 
-Each figure names the run that made it; the run records are in `runs/`.
-The outlines are those of the freeze (`runs/freeze.rst`). The RTL changed
-once since, for finding F4 of the design review, so that every SRAM is held
-inactive in test mode, and the top was laid out again
-(`runs/block_review.rst`). The tile `dnr_tile` and the top `dnr_top` each
-give SIGNOFF PASS in a whole run of the sign-off command at commit 7505d82,
-in `make signoff` from a clean clone (`runs/make_signoff.rst`, excerpts in
+Every target of the specification is listed below with its measured figure
+and the run that made it. The figures come from `make signoff` on a clean
+clone of commit 7505d82 (`runs/make_signoff.rst`, excerpts in
 `runs/dnr_tile_signoff.txt` and `runs/dnr_top_signoff.txt`, figures in
-`runs/signoff.csv`). Flat timing of both levels lies within 0.1 ps of the
-tile's own sign-off (`runs/flat_timing.rst`), and the worst paths of each
-level and mode are in `runs/worst_paths.rst`. The project's own checks pass
-on the same layouts, so no item is listed as open; the known limits below
-stand beside them.
+`runs/signoff.csv`). Later commits change no RTL, constraint or layout
+script, so they build the same layouts. Both levels give SIGNOFF PASS, the
+project's own checks pass, and no item is open; the known limits below stand
+beside them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.694 ns at SS, 0.63 V, 100 C, 5% OCV, 21 ps setup uncertainty | tile +23.9 ps setup, +5.7 ps hold; top +32.8 ps setup, +7.8 ps hold, both modes and all corners (sign-off); flat across both levels +24.0 ps setup at SS, +5.6 ps hold at FF; weight-chain hop from tile 8 to tile 9 around the keep-out +178.5 ps setup, +98.8 ps hold (flat) | `make signoff` at 7505d82, `runs/flat_timing.rst` |
-| Throughput | at most 40 cycles a pixel | 39.69 (bench `workload`, 5,080 cycles a row) | sign-off bench |
-| Cells | 14,500 a tile, 33,000 top, about 265,000 placed | tile 13,687 synthesized, 15,614 routed; top 25,667 synthesized, 52,522 routed; 302,346 routed in all | `make signoff` at 7505d82 (sign-off size, cell-mix check) |
-| MAC lanes | 8 to 16 | 16 (`LANES`) | `runs/trial_synthesis.rst` |
-| Utilization | tile 68%, top 62%, channels at most 10 um | tile 67.6%, top 61.5% (routed); channels 9.978 and 9.984 um | floorplan check in `make signoff` at 7505d82 |
-| Die | 2:1, wider than tall | 552.960 x 276.480 um (152,883 um2); tile 49.302 x 77.760 um (3,833.7 um2), both within the die-area goals of the limits | `doc/plan.rst`, RTL freeze; goals item of both sign-off runs |
-| SLVT share | at most 28% of cells | tile 20.8%, top 19.4%, 20.5% in all | cell-mix check in `make signoff` at 7505d82 |
-| Clock gating | at least 95% of flops | tile 99.0%, top 98.0%, 98.8% in all | cell-mix check in `make signoff` at 7505d82 |
-| Static IR drop | 1.5% a level | tile 0.38%, top 0.51% (sign-off, workload activity) | tile and top sign-off at 7505d82 |
-| Power | idle at most 15%, half rate at most 60% of full load | standard cells at TT: 153.4 mW full load, idle 13.8 mW (9.0%), half rate 82.9 mW (54.0%); memories 76.4 mW beside, an estimate from typical-only views | `make power-figures` in `make signoff` at 7505d82 |
-| Keep-out | where the die runs hottest, off centre in the tile field | row 2, column 3 of the field: 1,282 mW/mm2 over 150 um at full load, 96.7% of the hottest tile slot (rank 6 of 17); the die's hottest window lies in the memory band, outside the field | `make power-map` in `make signoff` at 7505d82 |
-| Coverage | at least 90% of lines and branches | top 99.7% of lines, 99.0% of branches; tile 100% of both with its own bench, 98.2% and 96.2% from the top bench alone; mutants caught: top 30/30 and 19/20 in control, tile 30/30 and 20/20 | sign-off coverage and mutants at 7505d82 (`runs/tile_bench.rst`, `runs/bench_cases.rst`) |
+| Sign-off | both levels | `dnr_tile`: SIGNOFF PASS, 28 checks; `dnr_top`: SIGNOFF PASS, 30 checks, with the levels, goals and record checks | `make signoff` at 7505d82 |
+| Core clock, setup | 1.44 GHz (694 ps) at SS, 0.63 V, 100 C, 5% OCV | tile +23.9 ps, top +32.8 ps; flat across both levels +24.0 ps; weight-chain hop from tile 8 to tile 9 around the keep-out +178.5 ps | sign-off slack; `runs/flat_timing.rst` |
+| Hold | at SS and FF | tile +5.7 ps, top +7.8 ps (FF); flat +5.6 ps | sign-off slack; `runs/flat_timing.rst` |
+| APB clock | 100 MHz, asynchronous | `pclk` at 10 ns; every crossing through a synchronizer or handshake, each bounded to one core period | sign-off crossings and exceptions (12 and 3 items) |
+| Uncertainty | 21 ps setup, 8 ps hold | in every clock of both modes at both levels | sign-off clocks |
+| Port budgets | 312 ps in (pixel, hidden state), 278 ps in (motion vectors), 347 ps out, APB 5 ns each way | as given, from the mean clock arrival at the top's registers; port-register skew 26.2 ps at the top, 14.7 ps in the tile | sign-off sdc (21 items) and clocks |
+| Modes | functional, and scan shift at 100 MHz | both signed off: shift setup +6,903.6 ps (top), +7,727.9 ps (tile), hold as in functional mode; 20 chains shifted through the final netlists, 65,643 bits, 0 mismatches | sign-off slack; scan-shift check |
+| Outline | rectangle, 2:1 | die 552.960 x 276.480 um; tile 49.302 x 77.760 um, within the die-area goals | sign-off goals; `doc/plan.rst` |
+| Utilization | tiles 68%, top 62% | tile 67.6%, top 61.5% (routed) | floorplan check |
+| Channels | at most 10 um between tiles | 9.978 um across, 9.984 um between rows | floorplan check |
+| Keep-out | 45 x 45 um, off centre in the tile field, where the die runs hottest | 45.000 x 45.000 um at (315.738, 106.110) um, row 2, column 3 of the field; 96.7% of the hottest tile slot's power density (rank 6 of 17); the die's hottest window lies in the SRAM band | floorplan check; `make power-map` |
+| Edges | input streams west, outputs east, APB north | as specified, no pin on the south edge | floorplan check; `doc/integration.rst` |
+| Routing layers | tiles M1 to M6, top to M7 | tile to M6, top to M7 | sign-off routing |
+| Static IR drop | 3% a rail, 3 mW per active SRAM | tile 0.38%, top 0.51%, against 1.5% each | sign-off ir |
+| SLVT | at most 28% of cells | tile 20.8%, top 19.4%, 20.5% in all | cell-mix check |
+| Power | idle at most 15%, half rate at most 60% of full load, standard cells at TT | 153.4 mW full load, idle 13.8 mW (9.0%), half rate 82.9 mW (54.0%); SRAMs 76.4 mW beside, an estimate | `make power-figures` |
+| Clock gating | at least 95% of flops | tile 99.0%, top 98.0%, 98.8% in all | cell-mix check |
+| Throughput | one pixel every 40 cycles | 39.69 cycles a pixel (5,080 cycles a 128-column row) | sign-off bench, `workload` |
+| Reduced-strip runs | idle and half rate on one reduced strip, each under 50,000 cycles | idle 11,057 cycles, half rate 29,132 cycles | sign-off bench |
+| Cells | about 14,500 a tile, 33,000 in the top, 265,000 placed | tile 13,687 synthesized and 15,614 routed; top 25,667 synthesized and 52,522 routed; 302,346 routed in all | sign-off size; cell-mix check |
+| MAC lanes | 16 planned, 8 to 16 | 16 (`LANES`) | `runs/trial_synthesis.rst` |
+| SRAMs | 19: weights 3 x 256x128, line buffers 8 x 256x128, warp 8 x 256x64 | 11 `fakeram_256x128` and 8 `fakeram_256x64`, held inactive in test mode | sign-off macros (15 items) |
+| Coverage and mutants | at least 90% of lines and branches | top 99.7% and 99.0%; tile 100% and 100%; mutants caught: top 30/30 and 19/20 in control, tile 30/30 and 20/20 | sign-off coverage and mutants |
+| Hand-off | GDS, LEF, netlists, SPEF, power figures, model | `make views`; the package's timing, from its own files, within 11.2 ps of sign-off at SS and FF | `runs/handoff_timing.rst` |
+
+The worst paths of each level and mode are in `runs/worst_paths.rst`. The
+outlines are those of the freeze (`runs/freeze.rst`), and the one RTL change
+since, which holds every SRAM inactive in test mode, came from finding F4 of
+the design review (`runs/block_review.rst`).
 
 ## RTL freeze
 
@@ -84,13 +96,22 @@ committed files into `build/`.
 |---|---|
 | `make check` | the project's checks, as CI runs them (`tests/run_checks.sh`) |
 | `make tile`, `make top top-gds` | each level through its last stage, with views, pictures and GDS |
-| `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/handoff/` |
+| `make views` | the hand-off package in `build/handoff/`: each level's GDS, LEF, Liberty per corner, netlist, SPEF and stand-alone SDC of each mode, the power table, the model with its vectors, the integration notes and a manifest of checksums (`doc/integration.rst`) |
+| `make handoff-timing`, `make handoff-compare` | timing of the package from its own files and the kit's libraries at SS, TT and FF, and its slack against each level's sign-off |
+| `make layout-tables` | the pin, supply, macro and keep-out tables of the integration notes, from the routed top |
 | `make flat-timing` | timing of the top with its tiles flat, at SS and FF in both modes (`FLAT_SOURCE=signoff` reads the sign-off's netlists and parasitics) |
 | `make flat-compare` | flat timing against each level's own sign-off, after both whole runs |
-| `make signoff` | both levels rebuilt to GDS, sign-off of each, flat timing against both and the project's own checks (114 minutes from a clean clone, `runs/make_signoff.rst`) |
+| `make signoff` | both levels rebuilt to GDS, sign-off of each, flat timing against both, the project's own checks and the hand-off package with its timing (`SIGNOFF_FLAGS=--release` applies the release bars) |
 | `make tile-equiv`, `make top-equiv` | equivalence of each level's last netlist with the RTL |
 | `signoff run signoff/NAME.toml` | the sign-off of one level (`dnr_tile` first, then `dnr_top`) |
 
+CI runs `.ci/run`, which installs the Python packages and calls `make
+check`, within the 30 minutes that it aims at: it took 22 minutes (1,313 s)
+at the last landing. The bench runs take about 55 s in all, above the 40 s
+that the sign-off advises, because the reset and warp runs cover every reset
+phase and vector range that the specification fixes.
+
 The documents are in `doc/`: the interface specification
 (`doc/interface.rst`), the implementation plan (`doc/plan.rst`), the
-floorplan, the timing budgets, the verification and the design review.
+integration notes (`doc/integration.rst`), the floorplan, the timing budgets,
+the verification and the design review.
