@@ -159,6 +159,11 @@ $(BUILD)/stamps/power: $(TOP)/6_final.v $(TILE)/6_final.v $(TOP)/6_final.spef $(
 $(POWER)/figures.txt: $(BUILD)/stamps/power
 	@$(MAKE) power-figures
 
+# The power folder's path is resolved in each make, so another make names the
+# figures by this target.
+.PHONY: power-figures-current
+power-figures-current: $(POWER)/figures.txt
+
 # layout tables of the integration notes, from the routed top and its abstract
 .PHONY: layout-tables
 layout-tables: $(TOP)/6_final.def $(TOP)/views/dnr_top.lef
@@ -183,7 +188,7 @@ signoff:
 	signoff run $(SIGNOFF_FLAGS) signoff/dnr_tile.toml || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/dnr_top.toml || status=1; \
 	$(MAKE) flat-timing flat-compare FLAT_SOURCE=signoff || status=1; \
-	$(MAKE) -k $(POWER)/figures.txt tile-scan top-scan reset-check tile-mix top-mix || status=1; \
+	$(MAKE) -k power-figures-current tile-scan top-scan reset-check tile-mix top-mix || status=1; \
 	$(MAKE) power-map || status=1; \
 	$(MAKE) views handoff-timing handoff-compare || status=1; \
 	for case in power-case-window power-map-case-tiles power-map-case-east top-scan-case-test-mode-low flat-compare-case-joint handoff-case-no-reference; do \
