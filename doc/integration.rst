@@ -26,7 +26,8 @@ the commit that it was built from.
        ``fakeram_256x64``, to be replaced by the memories' own layouts.
    * - ``dnr_top/dnr_top.lef``
      - Abstract: pins, supply straps and obstructions on M1 to M7
-   * - ``dnr_top/dnr_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+   * - ``dnr_top/dnr_top_ss.lib``, ``dnr_top/dnr_top_tt.lib``,
+       ``dnr_top/dnr_top_ff.lib``
      - Timing view of each corner, written in a session of its own from the
        routed block with its clock tree
    * - ``dnr_top/dnr_top.v``
@@ -35,16 +36,21 @@ the commit that it was built from.
      - Parasitics extracted from the routed block
    * - ``dnr_top/dnr_top_func.sdc``, ``dnr_top/dnr_top_shift.sdc``
      - Constraints of the functional and the scan-shift mode, stand-alone
-   * - ``dnr_tile/...``
+   * - ``dnr_tile/dnr_tile.gds``, ``dnr_tile.lef``, ``dnr_tile_ss.lib``,
+       ``dnr_tile_tt.lib``, ``dnr_tile_ff.lib``, ``dnr_tile.v``,
+       ``dnr_tile.spef``, ``dnr_tile_func.sdc``, ``dnr_tile_shift.sdc``
      - The same views of the tile, which the top's netlist instantiates and
-       which its timing reads
+       whose Liberty the top's timing reads
    * - ``power.rst``
      - The three power figures, with the memories' estimate beside them
    * - ``model/dnr_model.py``, ``model/gen_cases.py``, ``model/cases/``
      - The bit-exact NumPy model, the generator of its test vectors, and the
        vectors of six cases
-   * - ``doc/integration.rst``, ``doc/interface.rst``
-     - This guide and the interface specification
+   * - ``doc/integration.rst``, ``doc/tables/dnr_top_layout.rst``,
+       ``doc/interface.rst``
+     - This guide with its layout tables, and the interface specification
+   * - ``MANIFEST``
+     - SHA-256 of every file, the commit, and the kit's files named below
 
 The package names the kit's files that it rests on and does not carry them:
 the ASAP7 standard-cell Liberty of the R, L and SL flavours at SS, TT and FF,
