@@ -299,3 +299,43 @@ this file give the causes and fixes.
      - 0
      - 0
      - 2,388 / 7,659
+   * - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, first attempt (``release_1.0.rst``)
+     - 0245f9e
+     - tile and top
+     - sign-off: PASS at both levels; power map FAIL, the power figures skipped by a path fault of the Makefile
+     - +23.9 / +32.8
+     - 0
+     - +5.7 / +7.8
+     - 0
+     - 0
+     - 2,388 / 7,659
+   * - release runs, ``signoff run --release`` on both levels (``release_1.0.rst``)
+     - f54d546
+     - tile and top
+     - sign-off: PASS at both levels with the release bars
+     - +23.9 / +32.8
+     - 0
+     - +5.7 / +7.8
+     - 0
+     - 0
+     - 2,388 / 7,659
+   * - package timing from the hand-off package alone (``handoff_timing.rst``)
+     - f54d546
+     - tile and top
+     - package compare: PASS, 16 slacks within 11.2 ps of sign-off
+     - +19.1 / +32.0
+     - 0
+     - +5.6 / +7.9
+     -
+     -
+     -
+   * - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone (``release_1.0.rst``)
+     - f54d546
+     - tile and top
+     - sign-off: PASS at both levels with the release bars; flat, package and own checks passed
+     - +23.9 / +32.8
+     - 0
+     - +5.7 / +7.8
+     - 0
+     - 0
+     - 2,388 / 7,659

@@ -14,20 +14,36 @@ APB registers.
 
 The picture shows the routed top (`build/dnr_top/6_final.def`), drawn by `make readme-image`.
 
+## Release 1.0
+
+Release 1.0 is commit f54d546. At that commit both levels give SIGNOFF PASS
+with the release bars (`signoff run --release`), and `make signoff` from a
+clean clone rebuilt both levels to the same layouts, byte for byte, signed
+them off with the release bars and passed every check of its own, in 81
+minutes (`runs/release_1.0.rst`, excerpts in `runs/dnr_tile_release.txt` and
+`runs/dnr_top_release.txt`). To rebuild the release and its hand-off package:
+
+    git checkout f54d546
+    make signoff SIGNOFF_FLAGS=--release
+
+The package lands in `build/handoff/` (`make views` builds it alone), with a
+`MANIFEST` that names the commit and each file's checksum. The chip team's
+guide to it is `doc/integration.rst`, and the package's own timing is
+recorded in `runs/handoff_timing.rst`.
+
 ## Targets and results
 
 Every target of the specification is listed below with its measured figure
-and the run that made it. The figures come from `make signoff` on a clean
-clone of commit 7505d82 (`runs/make_signoff.rst`, excerpts in
-`runs/dnr_tile_signoff.txt` and `runs/dnr_top_signoff.txt`, figures in
-`runs/signoff.csv`). Later commits change no RTL, constraint or layout
-script, so they build the same layouts. Both levels give SIGNOFF PASS, the
-project's own checks pass, and no item is open; the known limits below stand
+and the run that made it. The figures come from the release runs at commit
+f54d546 (`runs/release_1.0.rst`, figures in `runs/signoff.csv`), which equal
+those of `make signoff` at 7505d82 (`runs/make_signoff.rst`) but for the
+tile's coverage and mutants, where the release bars count the top bench
+alone. Every target is met and no item is open; the known limits below stand
 beside them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | both levels | `dnr_tile`: SIGNOFF PASS, 28 checks; `dnr_top`: SIGNOFF PASS, 30 checks, with the levels, goals and record checks | `make signoff` at 7505d82 |
+| Sign-off | both levels | `dnr_tile`: SIGNOFF PASS, 28 checks; `dnr_top`: SIGNOFF PASS, 30 checks, with the levels, goals and record checks; both with the release bars | `signoff run --release` and `make signoff` at f54d546 |
 | Core clock, setup | 1.44 GHz (694 ps) at SS, 0.63 V, 100 C, 5% OCV | tile +23.9 ps, top +32.8 ps; flat across both levels +24.0 ps; weight-chain hop from tile 8 to tile 9 around the keep-out +178.5 ps | sign-off slack; `runs/flat_timing.rst` |
 | Hold | at SS and FF | tile +5.7 ps, top +7.8 ps (FF); flat +5.6 ps | sign-off slack; `runs/flat_timing.rst` |
 | APB clock | 100 MHz, asynchronous | `pclk` at 10 ns; every crossing through a synchronizer or handshake, each bounded to one core period | sign-off crossings and exceptions (12 and 3 items) |
@@ -49,8 +65,8 @@ beside them.
 | Cells | about 14,500 a tile, 33,000 in the top, 265,000 placed | tile 13,687 synthesized and 15,614 routed; top 25,667 synthesized and 52,522 routed; 302,346 routed in all | sign-off size; cell-mix check |
 | MAC lanes | 16 planned, 8 to 16 | 16 (`LANES`) | `runs/trial_synthesis.rst` |
 | SRAMs | 19: weights 3 x 256x128, line buffers 8 x 256x128, warp 8 x 256x64 | 11 `fakeram_256x128` and 8 `fakeram_256x64`, held inactive in test mode | sign-off macros (15 items) |
-| Coverage and mutants | at least 90% of lines and branches | top 99.7% and 99.0%; tile 100% and 100%; mutants caught: top 30/30 and 19/20 in control, tile 30/30 and 20/20 | sign-off coverage and mutants |
-| Hand-off | GDS, LEF, netlists, SPEF, power figures, model | `make views`; the package's timing, from its own files, within 11.2 ps of sign-off at SS and FF | `runs/handoff_timing.rst` |
+| Coverage and mutants | sign-off's bars: 90% of lines and branches, 85% of mutants, 70% in control | top 99.7% and 99.0%, mutants 30/30 and 19/20 in control; tile 98.2% and 96.2%, mutants 30/30 and 17/20 from the top bench alone (release), 100%, 100% and 20/20 with the tile's own bench | sign-off coverage and mutants; `runs/tile_bench.rst` |
+| Hand-off | GDS, LEF, netlists, SPEF, power figures, model | `make views` into `build/handoff/`, with the power table, the model and its vectors; the package's timing, from its own files, within 11.2 ps of sign-off at SS and FF | `runs/handoff_timing.rst` |
 
 The worst paths of each level and mode are in `runs/worst_paths.rst`. The
 outlines are those of the freeze (`runs/freeze.rst`), and the one RTL change
@@ -80,6 +96,9 @@ inactive in test mode, has its reason in finding F4 of the design review
   mode).
 - The bench runs take about 55 s in all, above the 40 s that the sign-off
   advises, which slows its gate-level and mutant checks.
+- The APB write-data pins 31 to 18 lie at the north-west corner, about
+  126 um west of the rest of the APB port, because the APB pins are held
+  to a stretch of the north edge without an order (`doc/integration.rst`).
 - Synthesis warns that some memory addresses are unknown after power-up,
   before the first reset, behind the collector's selection registers, which
   the reset clears.
