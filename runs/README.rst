@@ -339,3 +339,13 @@ this file give the causes and fixes.
      - 0
      - 0
      - 2,388 / 7,659
+   * - SRAM power by access duty, from the release runs (``memory_power.rst``)
+     - f54d546
+     - top
+     - power model: the 1.0 clock and leakage reproduced, planned SRAMs at 2.55 mW at idle against 7.6 mW
+     -
+     -
+     -
+     -
+     -
+     -
