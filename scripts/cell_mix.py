@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-# Vt and clock gating shares
+# Cell mix of a layout
 
 import argparse
+import collections
 import os
 import re
+import shlex
 import sys
 
 SLVT_LIMIT = 28.0
@@ -18,13 +20,36 @@ FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 
+KINDS = ["logic", "flops", "clock gates", "clock tree", "design repair", "setup repair", "hold repair",
+         "port buffers", "tie cells", "tap cells"]
+
+# kinds by master
+MASTER_KINDS = [("tap cells", re.compile(r"^TAPCELL")), ("tie cells", re.compile(r"^TIE")),
+                ("flops", FLOP), ("clock gates", CLOCK_GATE)]
+
+# Kinds by the names that the flow's steps give. Setup repair names its
+# buffers rebuffer, as the design repair within timing-driven placement does,
+# which makes nearly all of them, so rebuffer counts as design repair.
+NAME_KINDS = [
+    ("clock tree", re.compile(r"^(clkbuf_\S+|clkload\d+|delaybuf_\d+|tile_clock_\d+|tile_delay_\d+|clock_delay_\d+|memory_delay_\d+"
+                              r"|port_delay\d*|p?clk_root\d*)$")),
+    ("design repair", re.compile(r"^(wire|max_cap|max_length|load_slew|fanout|rebuffer)\d+$")),
+    ("setup repair", re.compile(r"^(split|clone|remap)\d+$")),
+    ("hold repair", re.compile(r"^hold\d+$")),
+    ("port buffers", re.compile(r"^(input\d+|output\d+|[^./]+_buffer\d*)$")),
+]
+
+# Synthesis names its own cells _NNNN_, or by the RTL's hierarchy.
+SYNTHESIZED = re.compile(r"^_\d+_$|[./$]")
+
 
 class CheckError(Exception):
     pass
 
 
-def read_outputs(paths):
+def read_cells(paths):
     outputs = {}
+    areas = {}
     for path in paths:
         if not os.path.isfile(path):
             raise CheckError(f"missing LEF {path}")
@@ -35,13 +60,15 @@ def read_outputs(paths):
                 if words[:1] == ["MACRO"]:
                     macro, pin = words[1], None
                     outputs.setdefault(macro, set())
+                elif words[:1] == ["SIZE"] and macro and pin is None:
+                    areas[macro] = float(words[1]) * float(words[3])
                 elif words[:1] == ["PIN"] and macro:
                     pin = words[1]
                 elif words[:1] == ["DIRECTION"] and macro and pin and words[1] == "OUTPUT":
                     outputs[macro].add(pin)
                 elif words[:1] == ["END"] and len(words) > 1 and words[1] == macro:
                     macro = None
-    return outputs
+    return outputs, areas
 
 
 def section(text, name):
@@ -87,15 +114,15 @@ def vt_mix(design):
     counts = {"R": 0, "L": 0, "SL": 0}
     left_out = {label: {} for label, _ in LEFT_OUT}
     left_out["blocks"] = {}
-    for master in design.masters.values():
+    for master, count in collections.Counter(design.masters.values()).items():
         label = next((label for label, pattern in LEFT_OUT if pattern.match(master)), None)
         match = STD_CELL.match(master)
         if label is None and not match:
             label = "blocks"
         if label:
-            left_out[label][master] = left_out[label].get(master, 0) + 1
+            left_out[label][master] = left_out[label].get(master, 0) + count
         else:
-            counts[match.group(2)] += 1
+            counts[match.group(2)] += count
     return counts, left_out
 
 
@@ -133,24 +160,117 @@ def gating(design, outputs):
     return len(flops), gated, sources
 
 
+def cell_kinds(design, areas):
+    counts = {kind: 0 for kind in KINDS}
+    area = {kind: 0.0 for kind in KINDS}
+    unknown = []
+    no_size = set()
+    left_out = [pattern for label, pattern in LEFT_OUT if label != "taps"]
+
+    # Fill, decaps and blocks map to None, and masters that leave the kind to
+    # the name map to an empty string.
+    by_master = {}
+    for master in set(design.masters.values()):
+        if not STD_CELL.match(master) or any(pattern.match(master) for pattern in left_out):
+            by_master[master] = None
+        else:
+            by_master[master] = next((kind for kind, pattern in MASTER_KINDS if pattern.match(master)), "")
+
+    for inst, master in design.masters.items():
+        kind = by_master[master]
+        if kind is None:
+            continue
+        if not kind:
+            kind = next((kind for kind, pattern in NAME_KINDS if pattern.match(inst)), None)
+        if not kind and SYNTHESIZED.search(inst):
+            kind = "logic"
+        if not kind:
+            unknown.append((inst, master))
+            continue
+        counts[kind] += 1
+        if master in areas:
+            area[kind] += areas[master]
+        else:
+            no_size.add(master)
+    return counts, area, unknown, no_size
+
+
+def kinds_passed(label, counts, unknown, no_size):
+    total = sum(counts.values()) + len(unknown)
+    if unknown:
+        prefixes = {}
+        for inst, master in unknown:
+            prefixes.setdefault(re.sub(r"\d+", "N", inst), []).append(f"{inst} ({master})")
+        for prefix, names in sorted(prefixes.items(), key=lambda item: -len(item[1])):
+            print(f"cell mix: no kind for {len(names)} named {prefix}: {', '.join(names[:10])}")
+    if no_size:
+        print(f"cell mix: no LEF size for {', '.join(sorted(no_size))}")
+    passed = total > 0 and not unknown and not no_size
+    if passed:
+        print(f"PASS {label}: each of {total} cells has exactly one kind")
+    else:
+        print(f"FAIL {label}: {len(unknown)} of {total} cells fit no kind, {len(no_size)} masters without a size")
+    return passed
+
+
+# kinds, the count without taps, and all cells
+def kind_rows(columns):
+    rows = [(kind, [column[kind] for column in columns]) for kind in KINDS if kind != "tap cells"]
+    rows.append(("cells without taps", [sum(column[kind] for kind in KINDS if kind != "tap cells")
+                                         for column in columns]))
+    rows.append(("tap cells", [column["tap cells"] for column in columns]))
+    rows.append(("all cells", [sum(column.values()) for column in columns]))
+    return rows
+
+
+def print_kinds(title, headings, columns):
+    print(f"cell mix: {title}")
+    print("cell mix:   " + f"{'kind':<20}" + "".join(f"{heading:>16}" for heading in headings))
+    for kind, values in kind_rows(columns):
+        cells = "".join(f"{value:>16,.1f}" if isinstance(value, float) else f"{value:>16,}" for value in values)
+        print(f"cell mix:   {kind:<20}{cells}")
+
+
+def write_kinds(path, command, headings, columns):
+    lines = [f"Routed cells by kind, from `{command}`. Fill and decap cells are left out, and the "
+             "cells without taps are those that the Vt and size figures count. Design repair holds the "
+             "buffers named rebuffer, of which setup repair makes a few.", "",
+             "| Kind | " + " | ".join(headings) + " |", "|---|" + "---:|" * len(headings)]
+    for kind, values in kind_rows(columns):
+        cells = [f"{value:,.1f}" if isinstance(value, float) else f"{value:,}" for value in values]
+        label = kind[0].upper() + kind[1:]
+        if kind in ("cells without taps", "all cells"):
+            label, cells = f"**{label}**", [f"**{cell}**" for cell in cells]
+        lines.append(f"| {label} | " + " | ".join(cells) + " |")
+    folder = os.path.dirname(path)
+    if folder:
+        os.makedirs(folder, exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"cell mix: wrote the table of kinds to {path}")
+
+
 def percent(part, whole):
     return 100.0 * part / whole if whole else 0.0
 
 
 def main():
     parser = argparse.ArgumentParser(description="Measures the SLVT share of cells and the share of flops behind "
-                                                 "clock gates in a placed or final DEF.")
+                                                 "clock gates in a placed or final DEF, and counts its cells "
+                                                 "by kind.")
     parser.add_argument("design", help="level, such as dnr_tile")
     parser.add_argument("--def", dest="def_file", help="default build/DESIGN/3_place.def")
     parser.add_argument("--tile-def", help="the tile's DEF, for the figures of the top with its tiles")
     parser.add_argument("--tile", default="dnr_tile", help="master of the tile instances")
+    parser.add_argument("--kinds-table", help="Markdown file for the table of cells by kind")
     args = parser.parse_args()
+    command = " ".join(["python3 scripts/cell_mix.py"] + [shlex.quote(arg) for arg in sys.argv[1:]])
 
     def_file = args.def_file or f"build/{args.design}/3_place.def"
     print(f"cell mix: {args.design} from {def_file}", flush=True)
     results = []
     try:
-        outputs = read_outputs([os.path.join(PLATFORM_LEF, name) for name in CELL_LEFS])
+        outputs, areas = read_cells([os.path.join(PLATFORM_LEF, name) for name in CELL_LEFS])
         design = Design(def_file)
         tile = Design(args.tile_def) if args.tile_def else None
     except CheckError as error:
@@ -181,6 +301,13 @@ def main():
     print(f"{'PASS' if passed else 'FAIL'} gating: {gated} of {flops} flops behind clock gates, "
           f"{share:.1f}%, at least {GATED_MINIMUM:.0f}%", flush=True)
 
+    # routed cells by kind
+    kinds, kind_area, unknown, no_size = cell_kinds(design, areas)
+    results.append(kinds_passed("kinds", kinds, unknown, no_size))
+    print_kinds(f"cells by kind in {args.design}", ["cells", "area um2"], [kinds, kind_area])
+    headings = ["Cells", "Area (um2)"]
+    columns = [kinds, kind_area]
+
     # the top with its tiles
     if tile:
         instances = sum(1 for master in design.masters.values() if master == args.tile)
@@ -195,6 +322,20 @@ def main():
         passed = instances > 0 and all_slvt <= SLVT_LIMIT and all_share >= GATED_MINIMUM
         results.append(passed)
         print(f"{'PASS' if passed else 'FAIL'} with tiles: {all_slvt:.1f}% SLVT, {all_share:.1f}% of flops gated")
+
+        # kinds of the tile and of the whole design
+        tile_kinds, tile_area, tile_unknown, tile_no_size = cell_kinds(tile, areas)
+        results.append(kinds_passed("tile kinds", tile_kinds, tile_unknown, tile_no_size))
+        all_kinds = {kind: kinds[kind] + instances * tile_kinds[kind] for kind in KINDS}
+        all_area = {kind: kind_area[kind] + instances * tile_area[kind] for kind in KINDS}
+        headings = [args.design, args.tile, f"{instances} x {args.tile}", "whole", "whole um2"]
+        columns = [kinds, tile_kinds, {kind: instances * tile_kinds[kind] for kind in KINDS}, all_kinds, all_area]
+        print_kinds(f"cells by kind in {args.design} with {instances} tiles", headings, columns)
+        headings = [f"`{args.design}`", f"`{args.tile}`", f"{instances} x `{args.tile}`", "Whole design",
+                    "Whole design (um2)"]
+
+    if args.kinds_table:
+        write_kinds(args.kinds_table, command, headings, columns)
 
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")

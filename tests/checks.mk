@@ -57,13 +57,14 @@ reset-check-netlist: $(TOP)/1_synth.v $(TILE)/1_synth.v
 		--out $(CHECKS)/reset/netlist \
 		--simulate "$(call simulate_gates,$(CHECKS)/reset/netlist/files.f,reset_check_tb,1)"
 
-# SLVT share and clock gating of the placed or final layout
+# SLVT share, clock gating and cells by kind of the placed or final layout
 tile-mix: $(TILE_CHECK_DB)
-	@python3 scripts/cell_mix.py dnr_tile --def $(TILE)/$(TILE_VIEW_SOURCE).def
+	@python3 scripts/cell_mix.py dnr_tile --def $(TILE)/$(TILE_VIEW_SOURCE).def \
+		--kinds-table $(CHECKS)/dnr_tile/cell_kinds.md
 
 top-mix: $(TOP_CHECK_DB) $(TILE_CHECK_DB)
 	@python3 scripts/cell_mix.py dnr_top --def $(TOP)/$(TOP_CHECK_SOURCE).def \
-		--tile-def $(TILE)/$(TILE_VIEW_SOURCE).def
+		--tile-def $(TILE)/$(TILE_VIEW_SOURCE).def --kinds-table $(CHECKS)/dnr_top/cell_kinds.md
 
 # keep-out against the power map of the full-load run
 POWER_MAP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \

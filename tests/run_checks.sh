@@ -104,6 +104,12 @@ run_step reset-check make reset-check
 run_step tile-mix make tile-mix
 run_step top-mix make top-mix
 
+# the cell mix on its own cases: a good one, and one with a buffer that no step names
+cases=tests/cases/cell_mix
+run_step cell-mix-case-good python3 scripts/cell_mix.py dnr_tile --def $cases/good.def
+run_step cell-mix-case-unknown expect_failure '^FAIL kinds' \
+  python3 scripts/cell_mix.py dnr_tile --def $cases/unknown_buffer.def
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed checks: ${failures[*]}"
