@@ -202,7 +202,10 @@ Pins
 ----
 
 Pins are placed by interface on the edges that the requirements give. Side
-pins are on M4 and north pins on M5.
+pins are on M4 and north pins on M5. A group keeps its pins together and in
+the order of its list, which takes the buses in a fixed order with bit 0
+first. The list is built from the port names, because a pattern search of the
+ports returns the bits in no numeric order.
 
 .. list-table::
    :header-rows: 1
@@ -212,13 +215,13 @@ pins are on M4 and north pins on M5.
      - Stretch
    * - ``s_pix_*``, ``s_hid_*``, ``s_mv_*``
      - West
-     - North of the warp columns, each stream grouped in order
+     - North of the warp columns, one group for each stream
    * - ``m_pix_*``, ``m_hid_*``
      - East
-     - Beside row 3, each stream grouped in order
+     - Beside row 3, one group for each stream
    * - ``pclk``, ``presetn``, ``apb_*``
      - North
-     - Over the SRAM band
+     - Over the SRAM band, one group
    * - ``clk``, ``rst_n``
      - North
      - Over the hub strip
@@ -339,6 +342,11 @@ check and exits with 1 on any failure. A check that cannot run fails.
    * - pin sides
      - Every signal pin on its interface's edge (tile: ``wt_in_*`` west,
        ``wt_out_*`` east, the rest north)
+   * - pin order
+     - Top only. Each stream, and the APB port with ``pclk`` and ``presetn``,
+       stands on its edge as one group, with no other pin between its first
+       and last pin and at most 2 um between neighbours, and every bus in
+       monotonic bit order along the edge
    * - routing layers
      - The router's top layer, the pins and all wires at most M6 in the tile
        and M7 in the top
@@ -347,9 +355,10 @@ check and exits with 1 on any failure. A check that cannot run fails.
        ``scan_in`` port to a ``scan_out`` port, at most 3,000 flops a chain
 
 ``tests/cases/floorplan/make_cases.py`` writes a small top-level DEF that
-passes every check, and two that each break one rule: ``keepout_strap.def``
-runs one M7 strap across the keep-out, and ``pin_edge.def`` puts
-``s_pix_tvalid`` on the north edge. Run the check on each with
-``--def tests/cases/floorplan/NAME.def --tile-lef
+passes every check, and three that each break one rule: ``keepout_strap.def``
+runs one M7 strap across the keep-out, ``pin_edge.def`` puts
+``s_pix_tvalid`` on the north edge, and ``apb_split.def`` moves
+``apb_pwdata[31:18]`` to the west end of the north edge, ahead of ``clk``.
+Run the check on each with ``--def tests/cases/floorplan/NAME.def --tile-lef
 tests/cases/floorplan/dnr_tile.lef``. The first must pass and the others must
 fail.

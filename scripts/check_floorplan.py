@@ -36,6 +36,21 @@ PIN_SIDES = {
     ],
 }
 
+# Each interface's pins stand together on one edge, each bus in bit order.
+# Neighbouring pins of a group may stand at most GROUP_GAP apart along the
+# edge, which is about 20 pin slots.
+INTERFACES = {
+    "dnr_top": [
+        ("s_pix", r"s_pix_", "west"),
+        ("s_hid", r"s_hid_", "west"),
+        ("s_mv", r"s_mv_", "west"),
+        ("m_pix", r"m_pix_", "east"),
+        ("m_hid", r"m_hid_", "east"),
+        ("APB", r"(apb_|pclk$|presetn$)", "north"),
+    ],
+}
+GROUP_GAP = 2.0
+
 
 class CheckError(Exception):
     pass
@@ -569,6 +584,20 @@ def check_blocks(design, settings, context):
     return not problems, detail
 
 
+def pin_sides(die, pin):
+    sides = set()
+    for layer, box in pin["shapes"]:
+        if box[0] <= die[0] + EDGE_TOLERANCE:
+            sides.add("west")
+        if box[2] >= die[2] - EDGE_TOLERANCE:
+            sides.add("east")
+        if box[1] <= die[1] + EDGE_TOLERANCE:
+            sides.add("south")
+        if box[3] >= die[3] - EDGE_TOLERANCE:
+            sides.add("north")
+    return sides
+
+
 def check_pins(design, settings, context):
     die = design.die
     if die is None:
@@ -584,16 +613,7 @@ def check_pins(design, settings, context):
         if not pin["shapes"]:
             problems.append(f"{name} is not placed")
             continue
-        sides = set()
-        for layer, box in pin["shapes"]:
-            if box[0] <= die[0] + EDGE_TOLERANCE:
-                sides.add("west")
-            if box[2] >= die[2] - EDGE_TOLERANCE:
-                sides.add("east")
-            if box[1] <= die[1] + EDGE_TOLERANCE:
-                sides.add("south")
-            if box[3] >= die[3] - EDGE_TOLERANCE:
-                sides.add("north")
+        sides = pin_sides(die, pin)
         for index, (pattern, side) in enumerate(rules):
             if re.match(pattern, name):
                 used[index] += 1
@@ -608,6 +628,73 @@ def check_pins(design, settings, context):
     detail = f"{signal_pins} signal pins"
     if problems:
         detail += ": " + "; ".join(problems[:6]) + (f" and {len(problems) - 6} more" if len(problems) > 6 else "")
+    return not problems, detail
+
+
+def check_pin_order(design, settings, context):
+    die = design.die
+    if die is None:
+        raise CheckError("the DEF has no DIEAREA")
+
+    # signal pins on each edge by their place along it
+    edges = {"west": [], "east": [], "south": [], "north": []}
+    for name, pin in design.pins.items():
+        if pin["use"] in ("POWER", "GROUND") or not pin["shapes"]:
+            continue
+        sides = pin_sides(die, pin)
+        if len(sides) != 1:
+            continue
+        side = sides.pop()
+        box = pin["shapes"][0][1]
+        along = (box[1] + box[3]) / 2 if side in ("west", "east") else (box[0] + box[2]) / 2
+        edges[side].append((along, name))
+    for pins in edges.values():
+        pins.sort()
+
+    problems = []
+    stretches = []
+    for label, pattern, side in INTERFACES[context["name"]]:
+        members = {name for name, pin in design.pins.items() if re.match(pattern, name)}
+        if not members:
+            raise CheckError(f"no pin of {label}")
+        placed = {name for _, name in edges[side]} & members
+        if placed != members:
+            stray = sorted(members - placed)[0]
+            problems.append(f"{label} has {stray} off the {side} edge")
+            continue
+        indexes = [index for index, (_, name) in enumerate(edges[side]) if name in members]
+        stretch = edges[side][indexes[0]:indexes[-1] + 1]
+
+        # Walk the stretch and stop at the first foreign pin, gap or bit out of order.
+        problem = None
+        previous = None
+        buses = {}
+        for along, name in stretch:
+            if name not in members:
+                problem = f"{label} is split after {previous[1]} by {name}"
+                break
+            if previous and along - previous[0] > GROUP_GAP + 1e-6:
+                problem = (f"{label} is split between {previous[1]} at {previous[0]:.3f} and {name} "
+                           f"at {along:.3f} um, {along - previous[0]:.3f} um apart")
+                break
+            match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+            if match:
+                base, bit = match.group(1), int(match.group(2))
+                last_bit, step = buses.get(base, (None, 0))
+                if last_bit is not None:
+                    if bit == last_bit or (step and (bit - last_bit) * step < 0):
+                        problem = f"{label} has {name} out of bit order after {base}[{last_bit}]"
+                        break
+                    step = bit - last_bit
+                buses[base] = (bit, step)
+            previous = (along, name)
+        if problem:
+            problems.append(problem)
+        first, last = stretch[0][0], stretch[-1][0]
+        stretches.append(f"{label} {side} {first:.3f} to {last:.3f} ({last - first:.3f} um, {len(members)} pins)")
+    detail = "; ".join(stretches)
+    if problems:
+        detail = "; ".join(problems)
     return not problems, detail
 
 
@@ -846,6 +933,8 @@ def main():
         run("tile field", check_field, design, settings, context)
         run("memories", check_memories, design, settings, context)
     run("pin sides", check_pins, design, settings, context)
+    if name in INTERFACES:
+        run("pin order", check_pin_order, design, settings, context)
     run("routing layers", check_layers, design, settings, context)
     run("scan", check_scan, design, settings, context)
 

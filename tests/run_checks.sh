@@ -84,13 +84,15 @@ run_step top-early signoff run signoff/dnr_top.toml --early build/dnr_top/3_plac
 run_step tile-floorplan python3 scripts/check_floorplan.py dnr_tile
 run_step top-floorplan python3 scripts/check_floorplan.py dnr_top
 
-# the floorplan check on its own cases: a good one, and two that must fail for their fault
+# the floorplan check on its own cases: a good one, and three that must fail for their fault
 cases=tests/cases/floorplan
 run_step floorplan-case-good python3 scripts/check_floorplan.py dnr_top --def $cases/good.def --tile-lef $cases/dnr_tile.lef
 run_step floorplan-case-keepout expect_failure '^FAIL keep-out' \
   python3 scripts/check_floorplan.py dnr_top --def $cases/keepout_strap.def --tile-lef $cases/dnr_tile.lef
 run_step floorplan-case-pins expect_failure '^FAIL pin sides' \
   python3 scripts/check_floorplan.py dnr_top --def $cases/pin_edge.def --tile-lef $cases/dnr_tile.lef
+run_step floorplan-case-apb-split expect_failure '^FAIL pin order: APB .*apb_pwdata\[18\]' \
+  python3 scripts/check_floorplan.py dnr_top --def $cases/apb_split.def --tile-lef $cases/dnr_tile.lef
 
 # equivalence of the last netlists
 run_step tile-equiv make tile-equiv

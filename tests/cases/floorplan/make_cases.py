@@ -195,6 +195,13 @@ def build(settings, fault):
         moved = ("s_pix_tvalid", "INPUT")
         sides["west"].remove(moved)
         sides["north"].append(moved)
+    if fault == "apb_split":
+        # Write every bit of the write data, and move bits 31 to 18 to the
+        # west end of the north edge, ahead of the clock and reset.
+        north = sides["north"]
+        start = north.index(("apb_pwdata[0]", "INPUT"))
+        north[start:start + 2] = [(f"apb_pwdata[{i}]", "INPUT") for i in range(18)]
+        sides["north"] = [(f"apb_pwdata[{i}]", "INPUT") for i in range(31, 17, -1)] + north
     for side, members in sides.items():
         for index, (name, direction) in enumerate(members):
             if side == "north":
@@ -273,7 +280,8 @@ def build(settings, fault):
 def main():
     settings = read_settings()
     outputs = {}
-    for name, fault in (("good.def", None), ("keepout_strap.def", "keepout_strap"), ("pin_edge.def", "pin_edge")):
+    for name, fault in (("good.def", None), ("keepout_strap.def", "keepout_strap"), ("pin_edge.def", "pin_edge"),
+                        ("apb_split.def", "apb_split")):
         outputs[name], lump_height = build(settings, fault)
     outputs["dnr_tile.lef"] = tile_lef(lump_height)
     for name, text in outputs.items():
