@@ -10,11 +10,26 @@ module dnr_sram_256x64 (
   output logic [63:0]  rdata
 );
 
+  logic selected;
+  logic memory_clk;
+
   // Hold the memory inactive in test mode, so that neither a shift nor a
   // capture reads or writes it, whatever the chains load into its controls.
-  fakeram_256x64 u_mem (
+  assign selected = ce & ~test_mode;
+
+  // Clock the memory only in cycles in which it is selected. Its clock pin
+  // draws most of its power, and draws it on every edge. The test enable is
+  // tied low, so the gate also stays shut through a shift.
+  dnr_clock_gate u_gate (
     .clk     (clk),
-    .ce_in   (ce & ~test_mode),
+    .en      (selected),
+    .test_en (1'b0),
+    .gclk    (memory_clk)
+  );
+
+  fakeram_256x64 u_mem (
+    .clk     (memory_clk),
+    .ce_in   (selected),
     .we_in   (we & ~test_mode),
     .addr_in (addr),
     .wd_in   (wdata),
