@@ -144,6 +144,11 @@ balance_tiles {estimate_parasitics -placement}
 set ::clock_tree_built 1
 read_constraints
 
+# Clock the memories ahead of the registers that drive them, so that their
+# hold need is met by the tree rather than by buffers on every address and
+# data bit.
+place_memory_clocks $memory_clock_lead $memory_clock_tolerance {estimate_parasitics -placement}
+
 # legalize the tree's cells
 detailed_placement
 

@@ -251,3 +251,111 @@ proc count_markers {file} {
   close $stream
   return $count
 }
+
+# Memories and the clock gates in front of them, by memory name. The gate is
+# found through any buffers on the memory's clock net.
+proc memory_gates {} {
+  set gates [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^fakeram_} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm clk] getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} { error "clock: no clock gate in front of [$inst getName]" }
+      set master [[$driver getMaster] getName]
+      if {[regexp {^ICG} $master]} {
+        dict set gates [$inst getName] $driver
+        break
+      }
+      if {![regexp {^BUF} $master]} { error "clock: $master in front of [$inst getName]" }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $gates
+}
+
+# Clock pins of the registers that start paths into a memory's inputs
+proc memory_launchers {memory} {
+  set inputs {}
+  foreach iterm [[[ord::get_db_block] findInst $memory] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend inputs [sta::db_to_sta_pin $iterm]
+    }
+  }
+  set pins {}
+  foreach start [get_fanin -to $inputs -startpoints_only] {
+    if {[get_property $start is_port]} continue
+    set cell [get_cells -of_objects $start]
+    if {[is_block $cell]} continue
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin ne ""} { lappend pins $clock_pin }
+  }
+  if {![llength $pins]} { error "clock: no register starts a path into $memory" }
+  return [lsort -unique $pins]
+}
+
+# Clock arrival at a memory's clock pin from the mean arrival at the
+# registers that drive it, at SS
+proc memory_offset {memory launchers} {
+  set pin [sta::db_to_sta_pin [[[ord::get_db_block] findInst $memory] findITerm clk]]
+  set arrivals {}
+  foreach launcher $launchers {
+    set arrival [clock_arrival $launcher clk ss]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  return [expr {[clock_arrival $pin clk ss] - [mean $arrivals]}]
+}
+
+# Place each memory's clock arrival ahead of the registers that drive it by
+# the lead at SS, within the tolerance. A gate whose memory is clocked too
+# late takes its clock from one level further up the tree, and one that is
+# clocked too early gets delay buffers in front of its clock pin. The update
+# script refreshes the parasitics after each round.
+proc place_memory_clocks {lead tolerance update} {
+  set gates [memory_gates]
+  set launchers [dict create]
+  dict for {memory gate} $gates {
+    dict set launchers $memory [memory_launchers $memory]
+  }
+  foreach phase {raise delay} {
+    for {set round 0} {$round < 12} {incr round} {
+      set changed 0
+      dict for {memory gate} $gates {
+        set offset [memory_offset $memory [dict get $launchers $memory]]
+        set clock_iterm [$gate findITerm CLK]
+        if {$phase eq "raise" && $offset > -$lead} {
+          set driver ""
+          foreach iterm [[$clock_iterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+          }
+          if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+          set upper [[$driver findITerm A] getNet]
+          $clock_iterm disconnect
+          $clock_iterm connect $upper
+          incr changed
+        } elseif {$phase eq "delay" && $offset < -$lead - $tolerance} {
+          set box [$gate getBBox]
+          set name memory_delay_[incr ::clock_cells]
+          insert_buffer -load_pins [list [sta::db_to_sta_pin $clock_iterm]] -buffer_cell $::memory_delay_buffer \
+            -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+            -buffer_name $name -net_name $name
+          incr changed
+        }
+      }
+      if {!$changed} break
+      eval $update
+    }
+  }
+  set offsets {}
+  dict for {memory gate} $gates {
+    set offset [memory_offset $memory [dict get $launchers $memory]]
+    lappend offsets $offset
+    puts [format "clock: %s at %+.1f ps from the %d registers that drive it at SS" $memory $offset \
+      [llength [dict get $launchers $memory]]]
+  }
+  puts [format "clock: %d memory clocks at %+.1f to %+.1f ps from the registers that drive them at SS, lead %.1f ps" \
+    [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $lead]
+}

@@ -78,6 +78,13 @@ set trunk_leaf_span 130
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_balance_tolerance 10
 
+# memory clocks
+# Each memory's clock pin is placed ahead of the registers that drive it at
+# SS by the lead, which meets the memories' 50 ps hold in the tree.
+set memory_clock_lead 55
+set memory_clock_tolerance 12
+set memory_delay_buffer BUFx2_ASAP7_75t_L
+
 # ports
 set port_buffer BUFx2_ASAP7_75t_R
 
