@@ -55,6 +55,7 @@ include tools/equiv.mk
 include tools/flat.mk
 include tools/power.mk
 include tools/handoff.mk
+include tools/memory.mk
 
 top: top-place
 top-synth: $(TOP)/1_synth.v
