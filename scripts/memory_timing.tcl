@@ -55,6 +55,23 @@ proc hold_buffers_before {iterm} {
   return $found
 }
 
+# Clock gate in front of a memory, through any buffers, or none
+proc gate_of {inst} {
+  set net [[$inst findITerm clk] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[regexp {^ICG} $master]} { return $driver }
+    if {![regexp {^BUF} $master]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 proc slack_of {paths} {
   if {![llength $paths]} { return "" }
   return [get_property [lindex $paths 0] slack]
@@ -72,9 +89,10 @@ foreach corner {ss ff} {
 puts [format "memory timing: registers' mean clock arrival %.1f ps at SS, %.1f ps at FF" \
   [dict get $register_mean ss] [dict get $register_mean ff]]
 set memory_holds {}
+set gates 0
 set memories [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] in {fakeram_256x128 fakeram_256x64} ? [$inst getName] : [continue]} }]]
 if {![llength $memories]} { error "memory timing: no memory in $database" }
-puts "memory timing: memory, clock pin arrival from the registers that drive it at SS and FF (ps), input setup SS, input hold FF, read setup SS, hold buffers on its inputs"
+puts "memory timing: memory, clock pin arrival from the registers that drive it at SS and FF (ps), input setup SS, input hold FF, read setup SS, gate enable setup SS, gate enable hold FF, hold buffers on its inputs"
 foreach name $memories {
   set inst [$block findInst $name]
   set clock_pin [sta::db_to_sta_pin [$inst findITerm clk]]
@@ -95,6 +113,15 @@ foreach name $memories {
   set setup_in [slack_of [find_timing_paths -to $inputs -path_delay max -scene ss]]
   set hold_in [slack_of [find_timing_paths -to $inputs -path_delay min -scene ff]]
   set setup_out [slack_of [find_timing_paths -from $outputs -path_delay max -scene ss]]
+  set gate [gate_of $inst]
+  set setup_gate ""
+  set hold_gate ""
+  if {$gate ne ""} {
+    set enable [sta::db_to_sta_pin [$gate findITerm ENA]]
+    set setup_gate [slack_of [find_timing_paths -to $enable -path_delay max -scene ss]]
+    set hold_gate [slack_of [find_timing_paths -to $enable -path_delay min -scene ff]]
+    incr gates
+  }
   set holds {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
@@ -103,8 +130,8 @@ foreach name $memories {
   }
   set holds [lsort -unique $holds]
   lappend memory_holds {*}$holds
-  puts [format "memory timing: %s %s %s %s %s %s %d" $name [shown [lindex $offsets 0]] [shown [lindex $offsets 1]] \
-    [shown $setup_in] [shown $hold_in] [shown $setup_out] [llength $holds]]
+  puts [format "memory timing: %s %s %s %s %s %s %s %s %d" $name [shown [lindex $offsets 0]] [shown [lindex $offsets 1]] \
+    [shown $setup_in] [shown $hold_in] [shown $setup_out] [shown $setup_gate] [shown $hold_gate] [llength $holds]]
 }
 
 # hold buffers of the whole top
@@ -112,5 +139,6 @@ set all_holds 0
 foreach inst [$block getInsts] {
   if {[is_hold_buffer $inst]} { incr all_holds }
 }
+puts [format "memory timing: %d memories, %d behind a clock gate" [llength $memories] $gates]
 puts [format "memory timing: %d hold buffers on the memories' inputs, %d in the top" \
   [llength [lsort -unique $memory_holds]] $all_holds]

@@ -266,16 +266,25 @@ class Tracer:
 
 # testbench sources
 def write_memory_watch(macros, folder):
-    """Write a checker bound into each macro model, counting the clock edges at which it is enabled."""
+    """Write a checker bound into each macro model, counting its clock edges and those at which it is enabled."""
     path = os.path.join(folder, "scan_shift_memories.sv")
     with open(path, "w") as out:
         out.write("// Memory activity during the shift\n\n")
         out.write("package scan_shift_memories;\n")
-        out.write("  int watched = 0;\n  int enabled = 0;\n  int written = 0;\n")
+        out.write("  int watched = 0;\n  int clocked = 0;\n  int enabled = 0;\n  int written = 0;\n")
         out.write("endpackage\n\n")
         out.write("module scan_shift_memory_watch (\n")
         out.write("  input logic clk,\n  input logic enable,\n  input logic write\n);\n\n")
+        out.write("  logic last_clk;\n\n")
         out.write("  initial scan_shift_memories::watched++;\n\n")
+        out.write("  // Count every rise from a known low, since a gated memory clock must stay low.\n")
+        out.write("  always @(clk) begin\n")
+        out.write("    if (last_clk === 1'b0 && clk === 1'b1) begin\n")
+        out.write("      scan_shift_memories::clocked++;\n")
+        out.write("      if (scan_shift_memories::clocked <= 5) begin\n")
+        out.write("        $display(\"scan shift: %m: clock edge at %0t\", $time);\n")
+        out.write("      end\n    end\n")
+        out.write("    last_clk = clk;\n  end\n\n")
         out.write("  // Count an unknown enable too, since it may read or write.\n")
         out.write("  always @(posedge clk) begin\n")
         out.write("    if (enable !== 1'b0) begin\n")
@@ -332,8 +341,9 @@ def write_wrapper(module, chains, clocks, high, folder, watch):
         out.write("\n  );\n")
         if watch:
             out.write("\n  final begin\n")
-            out.write("    $display(\"scan shift: memories: %0d watched, %0d enabled edges, %0d write edges\",\n")
-            out.write("             scan_shift_memories::watched, scan_shift_memories::enabled, scan_shift_memories::written);\n")
+            out.write("    $display(\"scan shift: memories: %0d watched, %0d clock edges, %0d enabled edges, %0d write edges\",\n")
+            out.write("             scan_shift_memories::watched, scan_shift_memories::clocked, scan_shift_memories::enabled,\n")
+            out.write("             scan_shift_memories::written);\n")
             out.write("  end\n")
         out.write("\nendmodule\n")
     return path
@@ -437,17 +447,17 @@ def main():
         return 1
     if args.idle_macro:
         activity = [line for line in lines if "scan shift: memories:" in line]
-        found = re.search(r"memories: (\d+) watched, (\d+) enabled edges, (\d+) write edges", activity[-1]) \
-            if activity else None
+        found = re.search(r"memories: (\d+) watched, (\d+) clock edges, (\d+) enabled edges, (\d+) write edges",
+                          activity[-1]) if activity else None
         if not found:
             print(f"scan shift: FAIL, no count of memory activity in {log}")
             return 1
-        watched, enabled, written = (int(value) for value in found.groups())
-        if watched != memories or enabled or written:
-            print(f"scan shift: FAIL, {watched} of {memories} memories watched, {enabled} enabled edges "
-                  f"and {written} write edges during the shift")
+        watched, clocked, enabled, written = (int(value) for value in found.groups())
+        if watched != memories or clocked or enabled or written:
+            print(f"scan shift: FAIL, {watched} of {memories} memories watched, {clocked} clock edges, "
+                  f"{enabled} enabled edges and {written} write edges during the shift")
             return 1
-        print(f"scan shift: {watched} memories watched, none enabled during the shift")
+        print(f"scan shift: {watched} memories watched, none clocked or enabled during the shift")
     print(f"scan shift: PASS, {len(chains)} chains in {elapsed:.0f} s")
     return 0
 
