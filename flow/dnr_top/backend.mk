@@ -1,15 +1,16 @@
 # Top-level clock tree, routing and finishing
 
-.PHONY: top-cts top-grt top-route top-final top-gds
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds
 
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_2_eco.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.png
 top-gds: $(TOP)/6_final.gds
 
 TOP_FIGURES := flow/dnr_top/figures.tcl $(TILE_VIEWS)
-TOP_SUMMARY = grep -h "^clock: \|^route:\|^final:\|^Design area\|^vt:\|^worst slack\|^tns\|GRT-9011" $(1)
+TOP_SUMMARY = grep -h "^clock: \|^route:\|^eco:\|^final:\|^Design area\|^vt:\|^worst slack\|^tns\|GRT-9011" $(1)
 
 # clock tree, port budgets and repair at both corners
 $(TOP)/stamps/cts: $(TOP)/3_place.odb FORCE
@@ -38,9 +39,18 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 	@$(call layout,dnr_top,route,5_route,ROUTE_HOOK=tools/top_route_hook.tcl)
 	@$(call TOP_SUMMARY,$(@D)/logs/5_route.log)
 
+# hold buffers taken off paths under the setup target
+$(TOP)/stamps/eco: $(TOP)/5_route.odb FORCE
+	$(call stamp,$(@D)/route flow/dnr_top/eco.tcl $(TOP_FIGURES) $(call common,dnr_top))
+
+$(TOP)/5_2_eco.odb: $(TOP)/stamps/eco
+	@echo "timing ECO: dnr_top"
+	@$(call layout,dnr_top,eco,5_2_eco)
+	@$(call TOP_SUMMARY,$(@D)/logs/5_2_eco.log)
+
 # fill, checks, netlist and parasitics
-$(TOP)/stamps/final: $(TOP)/5_route.odb FORCE
-	$(call stamp,$(@D)/route flow/dnr_top/finish.tcl $(TOP_FIGURES) $(call common,dnr_top))
+$(TOP)/stamps/final: $(TOP)/5_2_eco.odb FORCE
+	$(call stamp,$(@D)/eco flow/dnr_top/finish.tcl $(TOP_FIGURES) $(call common,dnr_top))
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final
 	@echo "finishing: dnr_top"

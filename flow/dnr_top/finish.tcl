@@ -16,7 +16,7 @@ foreach corner {ss ff} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $results/5_route.odb
+read_db $results/5_2_eco.odb
 source $rc_file
 
 # fill the rows

@@ -95,6 +95,13 @@ set port_buffer BUFx2_ASAP7_75t_R
 set signal_layers M2-M7
 set port_skew_bound 25
 
+# timing ECO
+# Paths under the setup target at SS give up one hold buffer where every
+# endpoint behind it keeps the floor of hold slack at FF, which is above one
+# hold buffer's delay there with the hold margin on top.
+set eco_setup_target 30
+set eco_hold_floor 30
+
 # scan
 set scan_max_flops 3000
 set scan_strip_width 12.0
