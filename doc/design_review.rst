@@ -4,7 +4,12 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan added cases S1 to S3, and a reading of the signed-off block for its
-hand-off added cases F1 to F6. Each row gives the failing case, its severity, the
+hand-off added cases F1 to F6. For release 1.1, the plan's new memory clock
+gates and memory clock arrival were read apart from the change, from the
+requirements and the updated plan alone, which added cases M1 to M12
+(enable timing at SS, hold at FF, scan shift and capture with ``test_mode``
+high, a reset of either domain and the first access after idle among
+them). Each row gives the failing case, its severity, the
 fix that the design now carries (or why there is none) and the test or run
 that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -198,3 +203,127 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - ``warp``, which fails unless its read-backs cover all 16 slots of a
        row, and ``resets``. A copy of the RTL whose read-back ignores the
        load's writes passed the old bench and fails both runs.
+   * - M1
+     - The lead and its tolerance (up to 67 ps at SS) come out of every
+       input path's setup time, and 1.0's worst path into a memory had only
+       32 ps, so the paths into the memories and the gates' enables, which
+       lose the gate's delay as well, were expected at -23 to -77 ps.
+     - High
+     - None in the design. The worst 1.0 input paths carried hold buffers
+       that the lead removes, and setup repair runs after the tree step.
+       The plan's budget now counts the tolerance and names the source of
+       the gate's delay.
+     - ``make memory-timing`` on the routed top: input setup at least
+       +33.6 ps (output staging bank), gate enables at least +88.1 ps, read
+       paths at least +88.8 ps, all at SS with flow extraction. Sign-off
+       slack of the routed top: setup +28.1 ps at SS, hold +7.9 ps at FF,
+       after the timing ECO of the memory clock record.
+   * - M2
+     - The plan gave neither the place nor the depth of the enable logic, and
+       the warp banks' enables, the stream arbitration and the single
+       ``stop`` register that reaches all 19 gates are its likely worst
+       paths.
+     - Medium
+     - The plan says how each gate's enable slack is reported. No register
+       was added in front of the enables and ``stop`` was not copied,
+       because the enables have at least 88 ps to spare.
+     - ``make memory-timing``, which gives each gate's enable setup at SS
+       and hold at FF beside its memory's figures.
+   * - M3
+     - The lead is measured against the mean arrival of a memory's driving
+       registers, while hold depends on the earliest of them, so a
+       register clocked ahead of the mean keeps its hold buffers, and the
+       count after the tree understates the count after routing.
+     - Medium
+     - The plan says so. The lead stays against the mean, because the
+       earliest register of a memory can be far ahead of the rest and would
+       take setup from every other path into it.
+     - ``make memory-timing`` on the 1.0 and 1.1 layouts: 912 and 158 hold
+       buffers on the memories' inputs, 79 of the 158 on the pixel ring,
+       whose write-data registers sit behind their own gate.
+   * - M4
+     - The tree step had no stopping rule, a gate's clock could hang from a
+       long upper-level wire, and later repair, placement or routing could
+       take the lead away.
+     - Medium
+     - A gate that reaches the clock port's net without its lead stays
+       there and hold repair takes the rest. The flow prints each memory's
+       arrival after the step, and the routed top is measured again with
+       extracted parasitics.
+     - The tree step's log, ``make memory-timing`` (memories at -36.9 to
+       -60.0 ps from their registers at SS on the routed top), and sign-off
+       clocks and electrical, which bound clock slew and load.
+   * - M5
+     - The freeze table said ``test_mode`` reaches no logic, while the new
+       section gates every memory with it, so which statement holds decided
+       whether the memories are clocked and written in a shift.
+     - High
+     - The freeze row now says that since finding F4 ``test_mode`` reaches
+       the SRAM wrappers alone. Both SDCs hold it by case analysis, as
+       before.
+     - The top's scan shift, which now also counts every rise of a memory's
+       clock pin: 0 on the 1.1 top with ``test_mode`` high, 112,100 on the
+       1.0 layout, whose memories were clocked but never enabled, and it
+       must fail with ``test_mode`` low.
+   * - M6
+     - Scan insertion that joins every gate's test pin to ``scan_en`` would
+       clock the memories through every shift.
+     - Low
+     - None. The flow's scan step swaps and stitches flops alone.
+     - The top's scan shift counts memory clock edges, so such a netlist
+       fails.
+   * - M7
+     - The plan did not say what the chains cannot test: the memories, the
+       nets into them, the gates' enables and the gates, and the flops that
+       capture ``rd_out`` need masking in capture.
+     - Low
+     - The plan says so, and that the memories are tested functionally.
+     - Documentation only. No capture patterns are made here.
+   * - M8
+     - The order of release of ``stop`` and ``rst`` was not stated, and a
+       weight read-back whose read meets ``stop`` now leaves the held word
+       in the read-back register, where 1.0's model left an unknown value.
+     - Medium
+     - None in the design. ``stop`` and ``rst`` both follow the second
+       synchronizer stage, ``stop`` at once and ``rst`` one cycle later, on
+       assertion and on release. A read that ``stop`` blocks raises no
+       acknowledge, because ``rst`` clears it in the next cycle, and the
+       read-back is repeated after the reset, as the interface
+       specification gives it.
+     - Not covered by a test. No bench run resets the core in the cycles of
+       a read-back's read, and the bench is locked for this release, so the
+       case rests on the reading of the RTL above. ``resets`` covers core
+       resets around load transfers and an APB reset with a read-back
+       pending, and passed on the 1.1 RTL.
+   * - M9
+     - The standard-cell power targets do not count the memories, and the
+       gates, delay buffers and longer clock wires add power in every cycle.
+     - Medium
+     - None. The three runs were measured again.
+     - ``make power-figures`` on the 1.1 layout: standard cells 153.8 mW at
+       full load (153.4 mW in 1.0), 13.8 mW at idle (9.0%) and 83.1 mW at
+       half rate (54.1%); SRAMs 11.0, 2.4 and 6.6 mW, estimates.
+   * - M10
+     - 19 x 3.87 mW is 73.6 mW, not the 76.1 mW that the plan gave, and the
+       figures were not marked as estimates.
+     - Low
+     - The plan gives the split (73.6 mW on the clock pins, 2.4 mW of
+       leakage), calls it an estimate from typical-only views and names
+       its run record.
+     - The SRAM power record, whose model reproduces 1.0's idle figure
+       exactly.
+   * - M11
+     - The delay buffer's family and the gate's delay had no source.
+     - Low
+     - The plan names the delay buffer as one of the tree's own low-Vt
+       family and the gate's delay as the flow's timing at the memory's pin
+       load.
+     - Documentation only.
+   * - M12
+     - ``test_mode`` could change while ``clk`` runs, inside the gate's
+       closing window.
+     - Low
+     - The plan states that ``test_mode`` is static: it changes only while
+       the clocks are stopped or the core is in reset, and both modes hold
+       it by case analysis.
+     - Sign-off's exceptions and constraints checks of both modes.

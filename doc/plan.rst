@@ -340,6 +340,126 @@ Clocks and resets
 control registers take a synchronous one. Register groups sit behind
 ``dnr_clock_gate``, whose test enable is ``scan_en``.
 
+Memory clocks
+~~~~~~~~~~~~~
+
+Each memory's clock pin draws 2.69 pJ a cycle at TT whether the memory is
+selected or not, 3.88 mW a macro at 1.44 GHz by its typical-only Liberty
+view. Clocked every cycle, the 19 macros drew an estimated 76.1 mW at idle
+in release 1.0 (73.6 mW on the clock pins and 2.4 mW of leakage), against
+13.8 mW for all the standard cells (SRAM power by access duty, in the run
+records). Each SRAM wrapper (``dnr_sram_256x128``,
+``dnr_sram_256x64``) therefore clocks its macro through a
+``dnr_clock_gate`` of its own, ``u_gate``, which drives only the macro's
+``clk`` pin and is placed beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate pin
+     - Driven by
+   * - Clock
+     - ``clk``, from the register tree (see Memory clock arrival below)
+   * - Enable
+     - ``ce & ~test_mode``, the same term that drives the macro's ``ce_in``
+   * - Test enable
+     - Tied low
+
+The gate's latch is open while ``clk`` is low and closes at the rising edge.
+The port multiplexer decodes ``ce`` during a cycle from the requests of the
+phase or stream that owns the macro, and the gate passes exactly the rising
+edge that ends that cycle, at which the macro samples ``ce_in``, ``we_in``,
+``addr_in`` and ``wd_in``, the same edge as in release 1.0. An unselected
+cycle has no edge. The first access after an idle stretch therefore needs no
+extra cycle, and the macro's read data stay on ``rd_out`` until its next
+selected cycle. The design captures ``rd_out`` only in the cycle after a read,
+so holding the word in place of the model's unknown value changes nothing
+that the design uses.
+
+The enable must meet the gate's setup time at the gate's own clock pin,
+which is clocked ahead of the macro by the gate's delay and ahead of the
+registers that drive the macro by the memory clock lead below. At SS the
+enable path therefore has the period less the lead with its tolerance
+(up to 67 ps), the gate's delay (about 25 ps at SS and 18 ps at FF, as
+the flow's timing of the ``ICGx1_ASAP7_75t_R`` view gives it at the
+macro's pin load), its setup time and the 21 ps of uncertainty. The flow
+and sign-off time it like every other path, and ``make memory-timing``
+reports each gate's enable slack beside the macro's input, read and hold
+figures.
+
+In test mode the enable is low, and the test enable is tied low rather than
+joined to ``scan_en``. The gate then stays shut through shift and capture,
+so no memory sees a clock edge while ``test_mode`` is high, whatever the
+chains load into the port multiplexers. ``ce_in`` and ``we_in`` stay held
+low too, as before. ``test_mode`` is a static mode input: it changes only
+while the clocks are stopped or the core is in reset, and both modes'
+constraints hold it by case analysis (0 in functional mode, 1 in shift).
+The scan flow swaps and stitches flops alone and leaves every clock gate's
+test enable as the RTL connects it.
+
+The chains cannot test the memory arrays, the nets from the last flops into
+``addr_in``, ``wd_in``, ``we_in`` and ``ce_in``, the gates' enable terms or
+the gates themselves. The memories are tested functionally, by the weight
+load and its APB read-back and by the streams. In capture, the flops that
+take ``rd_out`` receive a word that no pattern controls, so a capture
+pattern must mask them.
+
+The memories take no reset. While ``rst_n`` is asserted, ``stop`` drops every
+``ce`` one cycle before ``rst`` resets the core, so every gate is shut by the
+time the core is in reset and stays shut until the first access that a new
+phase or stream makes. A reset of the ``pclk`` domain reaches the memories
+only through the core's handshakes, which leave ``ce`` to the core.
+
+Memory clock arrival
+~~~~~~~~~~~~~~~~~~~~
+
+Each macro asks for 50 ps of hold on every input at every corner. A macro
+clocked together with the registers that drive it meets that only with
+delay on the data, and release 1.0 put 912 hold buffers on the memories'
+address, data and enable nets. The tree now places each macro's clock pin
+ahead of the registers that drive it, so that the hold need is met by the
+clock arrival:
+
+#. The register tree is built with the memory gates' clock pins as sinks.
+#. Each gate's clock pin is then moved up the tree, one level at a time,
+   until its macro's clock pin arrives at least the lead ahead of the mean
+   arrival at the registers that start paths into the macro's inputs, at SS.
+#. A macro that then arrives more than the tolerance ahead of that gets
+   delay buffers in front of its gate's clock pin.
+#. Timing repair runs after that, so that hold repair sees only what the
+   lead leaves.
+
+A gate whose clock pin reaches the clock port's net without its lead stays
+there, and hold repair takes what is left. The flow prints each macro's
+arrival after the tree step, and ``make memory-timing`` measures it again
+on the routed top with extracted parasitics, against the registers' arrival
+at that stage. The lead is measured against the mean of the registers that
+drive the macro, so a register clocked well ahead of that mean, such as the
+pixel writer's data registers behind their own gate, still needs hold
+buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - Lead, at SS
+     - 55 ps
+   * - Tolerance
+     - 12 ps
+   * - Delay buffer
+     - ``BUFx2_ASAP7_75t_L``, of the tree's own low-Vt family
+
+The lead is taken from the paths into the macros' inputs at the fast
+corner, where a register's clock-to-output and the shortest wire give about
+35 ps against the macro's 50 ps hold and 8 ps of hold uncertainty. The tree
+delay at SS is about 1.6 times that at FF, and a lead of 55 ps at SS came
+out as 30 to 44 ps at FF on the placed top. Leads of 45 and 55 ps left 215
+and 58 hold buffers on the memories' inputs after the tree, against 538 at
+the same stage of release 1.0. The lead comes out of each input path's
+setup time, which had at least 32 ps of slack into every macro in release
+1.0 with the hold buffers in it, and the read paths gain the same amount.
+
 Floorplan and budgets
 ---------------------
 
@@ -396,7 +516,8 @@ the freeze came from the first whole sign-off runs of the top:
    * - Change
      - Reason
    * - ``dnr_reset_sync`` lost its test-mode bypass, and ``test_mode`` reaches
-       no logic
+       no logic (since finding F4 of the design review it reaches the SRAM
+       wrappers alone)
      - Synthesis merged the bypass muxes into the next-state logic of 703
        registers, where case analysis on ``test_mode`` did not cut them, and
        sign-off timed ``rst_n`` through them (setup -506 ps at SS). The
