@@ -107,6 +107,7 @@ def main():
     parser.add_argument("--build", required=True, help="build folder of both levels")
     parser.add_argument("--power", required=True, help="figures.txt of the power runs")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
+    parser.add_argument("--spef", required=True, help="folder of LEVEL.spef, the parasitics written for the package")
     parser.add_argument("--out", required=True, help="package folder, which holds the constraints already")
     args = parser.parse_args()
 
@@ -125,7 +126,7 @@ def main():
             name = "%s_%s.lib" % (level, corner)
             copy(build / level / "views" / name, folder / name)
         copy(build / level / "6_final.v", folder / ("%s.v" % level))
-        copy(build / level / "6_final.spef", folder / ("%s.spef" % level))
+        copy(pathlib.Path(args.spef) / ("%s.spef" % level), folder / ("%s.spef" % level))
         for mode in MODES:
             sdc = folder / ("%s_%s.sdc" % (level, mode))
             if not sdc.is_file():

@@ -41,7 +41,7 @@ foreach corner $corners {
   }
 }
 read_db $results/6_final.odb
-read_spef $results/6_final.spef
+read_spef $::env(SPEF_FILE)
 
 # constraints on the routed tree
 set ::clock_tree_built 1
