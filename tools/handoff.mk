@@ -8,10 +8,18 @@ HANDOFF_TIMING := $(BUILD)/handoff_timing
 # timer and the flat session do.
 HANDOFF_TIMER_HOOK := tools/flat_hook.tcl
 
+# handoff_spef(level, macro LEFs): the package's parasitics of the routed
+# level, extracted by OpenROAD from its DEF. laypnr's extraction of the top
+# read a scan-shift path 16.4 ps slower than sign-off's, over the package's
+# tolerance; OpenROAD's gave sign-off's slack to the tenth.
+handoff_spef = $(call logged,$(HANDOFF_WORK)/$(1)_spef.log,\
+	FLOW_DIR=flow DEF_FILE=$(BUILD)/$(1)/6_final.def SPEF_OUT=$(HANDOFF_WORK)/$(1).spef MACRO_LEFS="$(2)" \
+	openroad -threads $(THREADS) -no_init -no_splash -exit scripts/handoff_spef.tcl)
+
 # handoff_constraints(level, mode): the stand-alone constraints of one mode,
 # with the port budgets' reference resolved on the routed level
 handoff_constraints = $(call logged,$(HANDOFF_WORK)/$(1)_$(2)_sdc.log,\
-	$(FLOW_ENV) SCRIPTS_DIR=scripts DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) MODE=$(2) \
+	$(FLOW_ENV) SCRIPTS_DIR=scripts DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) MODE=$(2) SPEF_FILE=$(HANDOFF_WORK)/$(1).spef \
 	SDC_SOURCE=constraints/$(1)_$(2).sdc SDC_OUT=$(HANDOFF)/$(1)/$(1)_$(2).sdc COMMIT=$(COMMIT) \
 	WORK_DIR=$(HANDOFF_WORK)/$(1)_$(2) \
 	laypnr -threads $(THREADS) -no_init -no_splash -exit scripts/handoff_sdc.tcl)
