@@ -141,6 +141,11 @@ COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain --untrac
 views: $(TILE_VIEWS) $(TILE)/6_final.gds $(TOP_VIEWS) $(TOP)/6_final.gds $(POWER)/figures.txt
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF)/dnr_tile $(HANDOFF)/dnr_top $(HANDOFF_WORK)
+	@echo "parasitics: dnr_tile"
+	@$(call handoff_spef,dnr_tile,)
+	@echo "parasitics: dnr_top"
+	@$(call handoff_spef,dnr_top,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(TILE)/views/dnr_tile.lef)
 	@for level in dnr_tile dnr_top; do \
 		for mode in func shift; do \
 			echo "constraints: $$level $$mode"; \
@@ -149,7 +154,7 @@ views: $(TILE_VIEWS) $(TILE)/6_final.gds $(TOP_VIEWS) $(TOP)/6_final.gds $(POWER
 		done; \
 	done
 	@python3 scripts/handoff_package.py --build $(BUILD) --power $(POWER)/figures.txt \
-		--platform $(FLOW_HOME)/platforms/asap7 --out $(HANDOFF)
+		--platform $(FLOW_HOME)/platforms/asap7 --spef $(HANDOFF_WORK) --out $(HANDOFF)
 
 # The power figures are made again when the netlists, parasitics, bench or
 # scripts that they rest on change.
