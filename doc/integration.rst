@@ -33,7 +33,8 @@ the commit that it was built from.
    * - ``dnr_top/dnr_top.v``
      - Final netlist, filler cells left out
    * - ``dnr_top/dnr_top.spef``
-     - Parasitics extracted from the routed block
+     - Parasitics extracted from the routed block's DEF, with the kit's
+       extraction rules and via resistance, one file for every corner
    * - ``dnr_top/dnr_top_func.sdc``, ``dnr_top/dnr_top_shift.sdc``
      - Constraints of the functional and the scan-shift mode, stand-alone
    * - ``dnr_tile/dnr_tile.gds``, ``dnr_tile.lef``, ``dnr_tile_ss.lib``,
@@ -72,8 +73,11 @@ keep-out in the middle row. The tables below are written by
 
 Every signal pin is on M4 (west and east edges) or M5 (north edge), at the
 edge of the die. The input streams enter on the west edge and the output
-streams leave on the east edge, each bus in bit order. The APB port, the
-clocks, the resets and the test ports are on the north edge. Each core chain's
+streams leave on the east edge. Each stream's pins, and the APB port's with
+``pclk`` and ``presetn``, stand together as one group on their edge, bus
+after bus and each bus from bit 0 up (south to north on the side edges, west
+to east on the north edge). The APB port takes 8.64 um of the north edge.
+The clocks, the resets and the test ports are on the north edge as well. Each core chain's
 ``scan_in`` and ``scan_out`` pins lie above the tile or the flops that the
 chain serves. No pin is on the south edge.
 
@@ -101,9 +105,10 @@ The keep-out is a 45 x 45 um square at (315.738, 106.110) to (360.738,
 of the tile field. It holds no cell and no wire of the block on any layer,
 and the abstract leaves it open on every layer, so you can place your thermal
 sensor and process monitor there and route to them from above or through the
-gap in the M7 straps. The slot lies at 96.7% of the power density of the
-hottest tile slot at full load, sixth of the field's 17 slots. The die's
-hottest 50 um window lies in the SRAM band, outside the tile field.
+gap in the M7 straps. The slot lies at 97.6% of the power density of the
+hottest tile slot at full load, fourth of the field's 17 slots. The die's
+hottest 50 um window, at (222, 132) um, lies in tile 10 at the field's
+west end, in the same row as the keep-out.
 
 Clocks
 ------
@@ -127,40 +132,43 @@ between early and late, from the package's own timing run
    * - ``dnr_top``
      - ``clk``
      - 8,784 registers of the top
-     - 470.7 (52.2)
-     - 357.5 (42.5)
-     - 294.4 (39.4)
+     - 484.5 (61.3)
+     - 365.8 (44.9)
+     - 299.8 (42.6)
    * - ``dnr_top``
      - ``clk``
      - 16 tile clock pins
-     - 248.5 (17.0)
-     - 194.8 (17.1)
-     - 164.2 (17.1)
+     - 286.9 (26.6)
+     - 226.2 (25.6)
+     - 191.1 (24.7)
    * - ``dnr_top``
      - ``clk``
-     - 19 SRAM clock pins
-     - 464.0 (26.4)
-     - 355.7 (18.3)
-     - 295.2 (13.8)
+     - 19 SRAM clock pins, behind their clock gates
+     - 429.7 (29.6)
+     - 323.9 (22.3)
+     - 265.2 (18.1)
    * - ``dnr_top``
      - ``pclk``
      - 249 registers
-     - 136.1 (11.3)
-     - 97.4 (9.1)
-     - 76.5 (9.2)
+     - 187.2 (6.8)
+     - 139.5 (7.6)
+     - 112.9 (10.4)
    * - ``dnr_tile``
      - ``clk``
      - 2,709 registers of one tile
-     - 232.3 (23.3)
-     - 160.8 (17.4)
-     - 121.1 (14.3)
+     - 228.8 (23.6)
+     - 158.7 (17.5)
+     - 119.7 (14.5)
 
 Each tile has its own tree, and the top's tree reaches every tile's clock pin
-early by that tree's insertion. At SS the tiles' pins see the clock at 248.5 ps
-and their registers at about 481 ps, 10 ps after the mean of the top's own
-registers. The SRAMs are clocked from the top's register tree, within 7 ps of
-the registers' mean. The skew figures span the earliest to the latest sink of
-each group.
+early by that tree's insertion. At SS the tiles' pins see the clock at 286.9 ps
+and their registers at about 516 ps, 31 ps after the mean of the top's own
+registers. Each SRAM is clocked through its own clock gate, which takes its
+clock from the top's register tree at the point that places the SRAM's clock
+pin ahead of the registers that drive it (37 to 60 ps at SS on the flow's
+extraction), so the SRAMs' pins see the clock 55 ps before the registers'
+mean at SS. The skew figures span the earliest to the latest sink of each
+group.
 
 Port budgets
 ------------
@@ -168,9 +176,9 @@ Port budgets
 The budgets below are the specification's. They count from the mean clock
 arrival at the block's registers, so your launching and capturing registers
 are assumed to see the clock when the block's registers do. Balance your tree
-so that the block's ``clk`` pin is reached 470.7 ps (SS), 357.5 ps (TT) and
-294.4 ps (FF) ahead of the registers that talk to the block, and ``pclk``
-136.1, 97.4 and 76.5 ps ahead. Every input is driven by ``BUFx4_ASAP7_75t_R``
+so that the block's ``clk`` pin is reached 484.4 ps (SS), 365.7 ps (TT) and
+299.7 ps (FF) ahead of the registers that talk to the block, and ``pclk``
+187.2, 139.5 and 112.9 ps ahead. Every input is driven by ``BUFx4_ASAP7_75t_R``
 and every output carries 10 fF. The minimum delay of every budget is 0.
 
 .. list-table::
@@ -210,8 +218,9 @@ and every output carries 10 fF. The minimum delay of every budget is 0.
      - 2,000
 
 In the package's SDC, each budget names its reference register with
-``-reference_pin``: ``u_feed.g_tile[3].word[94]$_DFF_P_/CLK`` for ``clk`` and
-``u_apb.strip_narrow$_DFFE_PP_/CLK`` for ``pclk``. They are the registers
+``-reference_pin``:
+``u_warp.u_vectors.g_slot[0].g_block[5].stored[6]$_DFF_P_/CLK`` for ``clk``
+and ``u_apb.strip_height[6]$_DFFE_PP_/CLK`` for ``pclk``. They are the registers
 nearest the mean arrival at all three corners. A timer without
 ``-reference_pin`` can add the corner's mean from the table above to each
 delay. ``rst_n`` and ``presetn`` are bounded to one period of their clock
@@ -226,7 +235,7 @@ read the kit's standard-cell Liberty of the corner, the two SRAM views and
 ``dnr_tile/dnr_tile_CORNER.lib``, then ``dnr_top/dnr_top.v`` (top module
 ``dnr_top``), ``dnr_top/dnr_top.spef`` and the mode's SDC. The SDC propagates
 the clocks through the routed tree. Sign-off gave these worst slacks, and the
-package's own run agrees within 11.2 ps (``runs/handoff_timing.rst``).
+package's own run agrees within 1.0 ps (``runs/handoff_timing.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -237,12 +246,12 @@ package's own run agrees within 11.2 ps (``runs/handoff_timing.rst``).
      - Hold at FF (ps)
    * - ``dnr_top``
      - functional
-     - +32.8
-     - +7.8
+     - +28.1
+     - +7.9
    * - ``dnr_top``
      - scan shift
-     - +6,903.6
-     - +7.8
+     - +6,779.5
+     - +7.9
    * - ``dnr_tile``
      - functional
      - +23.9
@@ -322,8 +331,12 @@ netlists with no mismatch.
 
 Hold ``test_mode`` high through every scan test, in capture as in shift.
 While it is high, the chip enable and the write enable of all 19 SRAMs are
-held low, so that no shift or capture reads or writes a memory and the
-memories keep their contents. Tie ``test_mode`` low in functional operation,
+held low and each SRAM's clock gate stays shut, so that no shift or capture
+clocks, reads or writes a memory and the memories keep their contents. The
+chains do not reach the memories, the nets into them or their clock gates,
+and the flops that capture an SRAM's read data take a word that no pattern
+controls, so mask them in capture. Change ``test_mode`` only while the
+clocks are stopped or the core is in reset. Tie ``test_mode`` low in functional operation,
 because no memory is read or written while it is high.
 
 Power
@@ -337,23 +350,27 @@ Power
      - Share of full load
      - SRAMs, estimate (mW)
    * - full load (``workload``)
-     - 153.4
+     - 153.8
      - 100%
-     - 76.4
+     - 11.0
    * - idle (``idle``)
      - 13.8
      - 9.0%
-     - 76.1
+     - 2.4
    * - half rate (``halfrate``)
-     - 82.9
-     - 54.0%
-     - 76.2
+     - 83.1
+     - 54.1%
+     - 6.6
 
 The figures come from the testbench's activity on the final netlists and
 parasitics of both levels (``make power-figures``), and the package's
 ``power.rst`` gives the same table with each run's window. The specification
 allows at most 15% at idle and 60% at half rate, for the standard cells. The
-SRAMs' figure rests on their typical-only views and is an estimate.
+SRAMs' figure rests on their typical-only views and is an estimate. Each
+SRAM is clocked through a clock gate of its own only in cycles in which it
+is selected, so at idle the SRAMs draw little more than their 2.4 mW of
+leakage, where in release 1.0, with every clock pin charged on every edge,
+they drew 76.1 mW.
 
 Model
 -----
@@ -375,5 +392,6 @@ Known limits
   specification, section Test mode).
 - The static drop was computed with every M7 strap fed at the ideal voltage,
   so it leaves out your grid above M7.
-- The die's hottest window lies in the SRAM band, outside the tile field
-  where the specification puts the keep-out.
+- An SRAM's read data stay on its outputs until its next selected cycle,
+  since its clock is gated. The block captures them only in the cycle after
+  a read.

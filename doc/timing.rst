@@ -82,8 +82,11 @@ Modes
 
 Both levels hold ``scan_en`` by case analysis in the sign-off SDCs, and the
 top holds ``test_mode`` the same way. While ``test_mode`` is high, every
-SRAM's chip enable and write enable are held low in its wrapper, so the
-memories' enable paths are timed in the functional mode only. The resets are
+SRAM's chip enable and write enable are held low in its wrapper and its clock
+gate is shut, so the memories' clock, enable and data paths are timed in the
+functional mode only. There each SRAM's clock pin is placed ahead of the
+registers that drive it (the plan, section Memory clock arrival), and its
+gate's enable is timed against the gate's own, earlier clock. The resets are
 synchronous and their synchronizer stages are scan flops, so the chains set
 them in test without a bypass. The layout steps read the functional SDC and
 release ``scan_en``, so that the shift paths between scan flops are timed and
@@ -346,4 +349,7 @@ bounds the result: the top, timed by the tile's views, gives the hop
 +175 ps, and the tile's own sign-off leaves +65 ps on ``wt_out`` and +70 ps
 on ``wt_in``, against +179 ps flat. The two hops between rows of the field
 (tile 5 to tile 6 and tile 10 to tile 11) are the chain's worst, at +136 ps
-and +131 ps flat.
+and +131 ps flat. The table is that of release 1.0. On the release 1.1 top,
+whose tiles' own flops come later against the top's registers, the hop
+around the keep-out meets setup with +142.5 ps flat, and the two hops
+between rows with +141.1 ps and +165.3 ps.

@@ -67,7 +67,8 @@ branches. Mutants are drawn by the sign-off command. The tile's benches catch
 The top's one survivor holds the chip enable of warp bank 4 at 1
 (``rtl/dnr_warp.sv``, ``u_warp.g_bank[4].u_sram.ce``). The bank is then
 read in cycles whose data nothing uses, and stays enabled in the cycles of a
-reset in which every memory access stops. Read from the warp unit's RTL,
+reset in which every memory access stops. Since release 1.1 its clock gate
+then also stays open, which costs power alone. Read from the warp unit's RTL,
 both change only power, or warp window contents that a strip writes again
 before it reads them, so no test at the ports is expected to see this
 mutant. No proof of that was run. The sign-off would set it aside by its
@@ -99,13 +100,15 @@ a simulation past its time limit) fails. Outputs go to ``build/checks/``.
    * - ``top-scan``
      - netlists of the top's last database and of the tile
      - all 20 chains shift every bit through, with no mismatch or unknown,
-       and no SRAM is enabled at any clock edge of the shift
+       and no SRAM's clock pin rises or is enabled at any clock edge of the
+       shift
    * - ``reset-check``
      - RTL of the top and its tiles, then both synthesized netlists
      - no control output is unknown after reset
    * - ``tile-mix``
      - DEF of the tile's last database
-     - SLVT at most 28% of cells, at least 95% of flops behind clock gates
+     - SLVT at most 28% of cells, at least 95% of flops behind clock gates,
+       every routed cell of exactly one kind
    * - ``top-mix``
      - DEF of the top's last database, and the tile's
      - the same limits, for the top alone and with its 16 tiles
@@ -173,9 +176,12 @@ length is off by a multiple of four, which the 0011 pattern alone would pass,
 and the phases differ between chains, so that one chain's bits cannot pass
 for another's.
 
-At the top, a checker bound into each SRAM model counts the clock edges at
-which its chip enable or write enable is high or unknown. The shift fails
-unless all 19 memories are watched and none is enabled. The case
+At the top, a checker bound into each SRAM model counts every rise of its
+clock pin, and the clock edges at which its chip enable or write enable is
+high or unknown. The shift fails unless all 19 memories are watched and none
+is clocked or enabled. Each SRAM's clock gate is held shut in test mode, so a
+netlist whose gates pass the clock fails, as the 1.0 layout, whose memories
+were clocked on every shift edge, does with 112,100 edges. The case
 ``top-scan-case-test-mode-low`` runs the same shift with ``test_mode`` low,
 where the memories' enables follow the chains, and must fail.
 

@@ -349,3 +349,63 @@ this file give the causes and fixes.
      -
      -
      -
+   * - memory clock lead of 55 ps against the driving registers, after the tree (``memory_clock.rst``)
+     - 167b48b
+     - top
+     - clock tree: 58 hold buffers on the memories' inputs, against 538 at 1.0 and 215 at a lead of 45 ps
+     - +2.0
+     - 0
+     - +5.8
+     - 
+     - 
+     - 
+   * - first routed top with the memory clock gates and lead (``memory_clock.rst``)
+     - 167b48b
+     - top
+     - sign-off slack, electrical, clocks: PASS; setup under the release's +20 ps; 158 hold buffers on the memories' inputs, against 912
+     - +17.9
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 7,808
+   * - port registers held to 12 ps of the mean at routing, not kept (``memory_clock.rst``)
+     - 167b48b
+     - top
+     - sign-off slack: PASS
+     - +18.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 
+   * - timing ECO, one hold buffer off each path under +30 ps (``memory_clock.rst``)
+     - d7d1e86
+     - top
+     - sign-off slack, electrical, clocks: PASS, 17 buffers taken off
+     - +28.1
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 7,807
+   * - package timing with the layout tool's extraction (``handoff_timing.rst``)
+     - a1ec2bc
+     - tile and top
+     - package compare: FAIL, 15 of 16 slacks within 13.9 ps (top shift setup -16.4 ps)
+     - +19.1 / +29.7
+     - 0
+     - +5.6 / +7.9
+     - 
+     - 
+     - 
+   * - package timing with OpenROAD's extraction (``handoff_timing.rst``)
+     - 034fc10
+     - tile and top
+     - package compare: PASS, 16 slacks within 1.0 ps of sign-off
+     - +24.0 / +29.0
+     - 0
+     - +5.6 / +8.0
+     - 
+     - 
+     - 

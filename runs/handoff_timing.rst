@@ -18,7 +18,7 @@ Commands::
     make views handoff-timing handoff-compare
     make handoff-case-no-reference
 
-The resolved references, the same in both modes:
+The resolved references of release 1.1, the same in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -29,21 +29,21 @@ The resolved references, the same in both modes:
      - Mean arrival SS / TT / FF (ps)
    * - ``dnr_tile``
      - ``clk``
-     - ``g_lane[4].u_lane.acc[9]$_DFF_P_/CLK``
-     - 232.3 / 160.8 / 121.1
+     - ``u_params.g_set[0].scale_high[15]$_DFF_P_/CLK``
+     - 228.8 / 158.7 / 119.7
    * - ``dnr_top``
      - ``clk``
-     - ``u_feed.g_tile[3].word[94]$_DFF_P_/CLK``
-     - 470.7 / 357.5 / 294.4
+     - ``u_warp.u_vectors.g_slot[0].g_block[5].stored[6]$_DFF_P_/CLK``
+     - 484.4 / 365.7 / 299.7
    * - ``dnr_top``
      - ``pclk``
-     - ``u_apb.strip_narrow$_DFFE_PP_/CLK``
-     - 136.1 / 97.4 / 76.5
+     - ``u_apb.strip_height[6]$_DFFE_PP_/CLK``
+     - 187.2 / 139.5 / 112.9
 
 Result
 ------
 
-Against the release runs of both levels at f54d546 (``release_1.0.rst``),
+Against the release runs of both levels on the release 1.1 layouts,
 with the package built at the same commit, in ps:
 
 .. list-table::
@@ -60,129 +60,144 @@ with the package built at the same commit, in ps:
      - func
      - SS
      - setup
-     - 23.9
-     - 19.1
-     - -4.8
+     - +23.9
+     - +24.0
+     - +0.1
    * - ``dnr_tile``
      - func
      - SS
      - hold
-     - 16.8
-     - 16.6
-     - -0.2
+     - +16.8
+     - +16.8
+     - +0.0
    * - ``dnr_tile``
      - func
      - FF
      - setup
-     - 134.9
-     - 134.6
-     - -0.3
+     - +134.9
+     - +134.9
+     - -0.0
    * - ``dnr_tile``
      - func
      - FF
      - hold
-     - 5.7
-     - 5.6
+     - +5.7
+     - +5.6
      - -0.1
    * - ``dnr_tile``
      - shift
      - SS
      - setup
-     - 7727.9
-     - 7724.5
-     - -3.4
+     - +7,727.9
+     - +7,728.9
+     - +1.0
    * - ``dnr_tile``
      - shift
      - SS
      - hold
-     - 16.8
-     - 16.6
-     - -0.2
+     - +16.8
+     - +16.8
+     - +0.0
    * - ``dnr_tile``
      - shift
      - FF
      - setup
-     - 7850.9
-     - 7849.8
-     - -1.1
+     - +7,850.9
+     - +7,850.9
+     - -0.0
    * - ``dnr_tile``
      - shift
      - FF
      - hold
-     - 5.7
-     - 5.6
+     - +5.7
+     - +5.6
      - -0.1
    * - ``dnr_top``
      - func
      - SS
      - setup
-     - 32.8
-     - 32.0
-     - -0.8
+     - +28.1
+     - +29.0
+     - +0.9
    * - ``dnr_top``
      - func
      - SS
      - hold
-     - 20.7
-     - 20.7
-     - +0.0
+     - +21.8
+     - +21.8
+     - -0.0
    * - ``dnr_top``
      - func
      - FF
      - setup
-     - 167.4
-     - 169.3
-     - +1.9
+     - +181.6
+     - +180.7
+     - -0.9
    * - ``dnr_top``
      - func
      - FF
      - hold
-     - 7.8
-     - 7.9
+     - +7.9
+     - +8.0
      - +0.1
    * - ``dnr_top``
      - shift
      - SS
      - setup
-     - 6903.6
-     - 6892.4
-     - -11.2
+     - +6,779.5
+     - +6,779.5
+     - -0.0
    * - ``dnr_top``
      - shift
      - SS
      - hold
-     - 20.7
-     - 20.7
-     - +0.0
+     - +21.8
+     - +21.8
+     - -0.0
    * - ``dnr_top``
      - shift
      - FF
      - setup
-     - 7463.1
-     - 7458.9
-     - -4.2
+     - +7,394.4
+     - +7,395.2
+     - +0.8
    * - ``dnr_top``
      - shift
      - FF
      - hold
-     - 7.8
-     - 7.9
+     - +7.9
+     - +8.0
      - +0.1
 
-All 16 slacks lie within the tolerance of 13.9 ps.
+All 16 slacks lie within 1.0 ps of sign-off, inside the tolerance of
+13.9 ps. Each tile session leaves 108 drivers without parasitics and each top
+session 289, all of them cell outputs that drive no load.
 
-The package's SPEF is the flow's own extraction, which reads the tile's
-adder paths about 5 ps slower than the sign-off's, so the tile's setup at
-SS lies 4.8 ps below sign-off. The top's shift setup at SS differs by
-11.2 ps, on a path with 6.9 ns to spare. Every other slack lies within
-1.9 ps. Each tile session leaves 108 drivers without parasitics and each top
-session 160, all of them cell outputs that drive no load.
+In release 1.0 the package carried the layout tool's own extraction, which
+read the tile's adder paths about 5 ps slower than sign-off's and the top's
+scan-shift setup at SS 11.2 ps lower. On the 1.1 top, whose APB pins now
+stand together and reach the register decode over a longer wire, that
+extraction read the same APB path 16.4 ps slower than sign-off, over the
+tolerance::
+
+    dnr_top   shift  SS  setup      6779.5     6763.1      -16.4  FAIL
+    package timing: 15 of 16 slacks within 13.9 ps of sign-off
+
+Cell by cell along that path the package's delays were up to 2 ps longer
+than sign-off's, with the same reference register and clock arrivals. The
+layout tool's extraction of the routed database gave the same SPEF with the
+platform's via resistance set on the cut layers, so the difference lies in
+the extraction itself. OpenROAD's extraction of the routed DEF, with the
+kit's rules and the platform's via resistance
+(``scripts/handoff_spef.tcl``), gave the sign-off's slack to the tenth of a
+picosecond, and the package now carries it. The constraints step resolves
+the references on the same parasitics.
 
 The comparison fails as it must on constraints without their reference
 pins, which count every port delay from the clock port::
 
-    dnr_tile  func   SS  setup        23.9     -191.8     -215.7  FAIL
-    dnr_tile  func   SS  hold         16.8     -190.8     -207.6  FAIL
+    dnr_tile  func   SS  setup        23.9     -184.4     -208.3  FAIL
+    dnr_tile  func   SS  hold         16.8     -188.6     -205.4  FAIL
     package timing: 0 of 2 slacks within 13.9 ps of sign-off
 
 The constraints step stops on an SDC that does not source the helper
@@ -195,4 +210,6 @@ Not checked
 -----------
 
 The package was timed by the router's timer, with inputs taken one by one as
-in the sign-off's. No other timer has read the package's SDC.
+in the sign-off's. No other timer has read the package's SDC. The package's
+SPEF is one file for every corner, as sign-off's extraction is: the kit has
+one set of extraction rules.

@@ -23,16 +23,16 @@ dnr_top,bench_idle_from_ns,5204.22
 dnr_top,bench_idle_to_ns,6591.92
 dnr_top,bench_workload_from_ns,12449.3
 dnr_top,bench_workload_to_ns,23025.8
-dnr_top,cell_area_um2,7659.37
+dnr_top,cell_area_um2,7807.11
 dnr_top,core_area_um2,149318
 dnr_top,die_area_um2,152882
 dnr_top,excepted_endpoints,712
 dnr_top,exceptions,16
-dnr_top,hold_slack_ns,0.007839
+dnr_top,hold_slack_ns,0.007947
 dnr_top,max_delays_ns,10.694
 dnr_top,period_ns,0.694
-dnr_top,power_mw,261.829
-dnr_top,setup_slack_ns,0.032842
-dnr_top,synth_cells,25667
-dnr_top,timed_endpoints,45784
-dnr_top,wire_length_um,746149
+dnr_top,power_mw,195.251
+dnr_top,setup_slack_ns,0.028073
+dnr_top,synth_cells,25869
+dnr_top,timed_endpoints,43619
+dnr_top,wire_length_um,761226

@@ -8,6 +8,42 @@ level and mode, read from the whole sign-off runs of the final layouts
 Times are in ps. The clock columns give the launch register's clock arrival
 and the capture register's, each at its own side of the check.
 
+Release 1.1 changed the top alone. Its worst paths, from the release run
+of the top on the release 1.1 layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 8 46
+
+   * - Mode
+     - Check
+     - Start and end
+     - Slack
+     - What dominates
+   * - func
+     - setup, SS
+     - ``s_pix_tdata[2]`` to ``u_pix_in.spare_data[2]``
+     - +28.1
+     - The input budget of 312 ps counts from a reference register clocked
+       about 21 ps after the skid register, and the path keeps hold buffers
+       that the tree's first hold repair put there. The timing ECO took one
+       buffer off each such path under +30 ps (``memory_clock.rst``).
+   * - func
+     - hold, FF
+     - ``u_warp.u_blend.far_left_part[1][0]`` to
+       ``u_warp.u_blend.far_right_part[0][6]``
+     - +7.9
+     - A scan hop into ``SI`` with no logic, the kind of path that sets the
+       hold figure in 1.0 too.
+   * - shift
+     - setup, SS
+     - ``apb_paddr[2]`` to ``u_apb.read_q[16]``
+     - +6,779.5
+     - The APB address decode and read multiplexer, behind six buffers from
+       the north pins, against the 2,000 ps budget of scan shift.
+
+The tables below are those of release 1.0.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 8 8 30 8 38
