@@ -409,3 +409,23 @@ this file give the causes and fixes.
      - 
      - 
      - 
+   * - release runs in the checkout, ``signoff run --release`` on both levels (``release_1.1.rst``)
+     - a1ec2bc
+     - tile and top
+     - tile SIGNOFF PASS; top FAIL on the record alone, which held 1.0's power, endpoints and wire length
+     - +23.9 / +28.1
+     - 0
+     - +5.7 / +7.9
+     - 0
+     - 0
+     - 2,388 / 7,807
+   * - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone (``release_1.1.rst``)
+     - cff59cd
+     - tile and top
+     - sign-off: PASS at both levels with the release bars; flat, package and own checks passed
+     - +23.9 / +28.1
+     - 0
+     - +5.7 / +7.9
+     - 0
+     - 0
+     - 2,388 / 7,807

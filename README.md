@@ -14,16 +14,16 @@ APB registers.
 
 The picture shows the routed top (`build/dnr_top/6_final.def`), drawn by `make readme-image`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit f54d546. At that commit both levels give SIGNOFF PASS
-with the release bars (`signoff run --release`), and `make signoff` from a
-clean clone rebuilt both levels to the same layouts, byte for byte, signed
-them off with the release bars and passed every check of its own, in 81
-minutes (`runs/release_1.0.rst`, excerpts in `runs/dnr_tile_release.txt` and
-`runs/dnr_top_release.txt`). To rebuild the release and its hand-off package:
+| Release | Commit | What it brought | Record |
+|---|---|---|---|
+| 1.0 | f54d546 | both levels signed off, hand-off package | `runs/release_1.0.rst` |
+| 1.1 | cff59cd | each SRAM clocked only when selected, its clock placed ahead of the registers that drive it, APB pins in one ordered group, cells by kind | `runs/release_1.1.rst` |
 
-    git checkout f54d546
+Each release is rebuilt, signed off and packaged from its commit:
+
+    git checkout cff59cd        # or f54d546 for release 1.0
     make signoff SIGNOFF_FLAGS=--release
 
 The package lands in `build/handoff/` (`make views` builds it alone), with a
@@ -31,19 +31,41 @@ The package lands in `build/handoff/` (`make views` builds it alone), with a
 guide to it is `doc/integration.rst`, and the package's own timing is
 recorded in `runs/handoff_timing.rst`.
 
+## Release 1.1
+
+Release 1.1 is commit cff59cd. Its power figures showed the 19 SRAMs drawing
+an estimated 76.1 mW at idle in 1.0, almost all of it on their clock pins,
+which were charged on every edge (`runs/memory_power.rst`). Each SRAM
+wrapper now clocks its macro through a clock gate enabled only in cycles in
+which the macro is selected and held off in test mode (`doc/plan.rst`,
+section Memory clocks). The clock tree places each memory's clock 55 ps
+ahead of the registers that drive it at SS, so that the memories' 50 ps
+hold is met by the clock rather than by buffers on their inputs, and a
+timing ECO stage on the routed top takes surplus hold buffers off the
+near-critical port inputs (`runs/memory_clock.rst`). The APB port's pins
+now stand on the north edge as one group in bit order, which the floorplan
+check holds. The package's parasitics are extracted from each level's routed
+DEF by the step that `tools/README.rst` names, and the package now times
+within 1.0 ps of sign-off. The tile did not change.
+
+Both levels give SIGNOFF PASS with the release bars at cff59cd, and `make
+signoff SIGNOFF_FLAGS=--release` from a clean clone rebuilt both levels,
+byte for byte as in the checkout (the tile as in release 1.0), signed them
+off, built and timed the package and passed every check of its own in 76
+minutes (`runs/release_1.1.rst`, excerpts in `runs/dnr_tile_release.txt`
+and `runs/dnr_top_release.txt`).
+
 ## Targets and results
 
 Every target of the specification, and the targets of release 1.1, are
 listed below with the measured figure and the run that made it. The figures
-come from the sign-off runs of the release 1.1 layouts with the release bars
-in the checkout (the top's recorded figures renewed after the memory clock
-gates moved them), and from the project's own checks on the same layouts.
-Every target is met and no item is open; the known limits below stand
-beside them.
+come from the release runs at cff59cd (`runs/release_1.1.rst`, figures in
+`runs/signoff.csv`). Every target is met and no item is open; the known
+limits below stand beside them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | both levels | `dnr_tile`: SIGNOFF PASS, 28 checks; `dnr_top`: SIGNOFF PASS, 30 checks, with the levels, goals and record checks; both with the release bars | `signoff run --release` in the checkout |
+| Sign-off | both levels | `dnr_tile`: SIGNOFF PASS, 28 checks; `dnr_top`: SIGNOFF PASS, 30 checks, with the levels, goals and record checks; both with the release bars | `signoff run --release` and `make signoff` at cff59cd |
 | Core clock, setup | 1.44 GHz (694 ps) at SS, 0.63 V, 100 C, 5% OCV; release 1.1: at least +20 ps at each level and flat | tile +23.9 ps, top +28.1 ps; flat across both levels +24.0 ps; weight-chain hop from tile 8 to tile 9 around the keep-out +142.5 ps (hold +96.2 ps at FF) | sign-off slack; `runs/flat_timing.rst` |
 | Hold | at SS and FF; release 1.1: at least +5 ps | tile +5.7 ps, top +7.9 ps (FF); flat +5.6 ps | sign-off slack; `runs/flat_timing.rst` |
 | APB clock | 100 MHz, asynchronous | `pclk` at 10 ns; every crossing through a synchronizer or handshake, each bounded to one core period | sign-off crossings and exceptions (12 and 3 items) |
@@ -158,7 +180,8 @@ committed files into `build/`.
 
 CI runs `.ci/run`, which installs the Python packages and calls `make
 check`, within the 30 minutes that it aims at: it took 22 minutes (1,315 s)
-on a clean clone of a1ec2bc with an empty HOME. The bench runs take about 55 s in all, above the 40 s
+on a clean clone of a1ec2bc with an empty HOME, and 25 minutes (1,497 s)
+at cff59cd beside a release build. The bench runs take about 55 s in all, above the 40 s
 that the sign-off advises, because the reset and warp runs cover every reset
 phase and vector range that the specification fixes.
 
