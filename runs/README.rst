@@ -429,3 +429,23 @@ this file give the causes and fixes.
      - 0
      - 0
      - 2,388 / 7,807
+   * - top placement with the placer's own repair off, to GDS (``repair_trials.rst``)
+     - 331d32e, one line changed
+     - top
+     - routed, not signed off: 16,719 design-repair and 6,330 hold buffers
+     - +25.3
+     - 0
+     - +6.9
+     - 0
+     - 
+     - 
+   * - tile chain stitched again by clock arrival after the tree, to GDS (``repair_trials.rst``)
+     - 331d32e, trial script
+     - tile
+     - routed, not signed off: about 600 hold buffers on scan inputs, no gain
+     - +16.3
+     - 0
+     - +6.5
+     - 0
+     - 
+     - 
