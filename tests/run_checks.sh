@@ -112,6 +112,13 @@ run_step cell-mix-case-good python3 scripts/cell_mix.py dnr_tile --def $cases/go
 run_step cell-mix-case-unknown expect_failure '^FAIL kinds' \
   python3 scripts/cell_mix.py dnr_tile --def $cases/unknown_buffer.def
 
+# the repair cell classes on their own cases: a good one, and one with a buffer that nothing drives
+cases=tests/cases/repair_cells
+run_step repair-cells-case-good python3 scripts/repair_cells.py dnr_top --def $cases/good.def --place-def none \
+  --tile-lef none --power $cases/good_cells.rpt
+run_step repair-cells-case-no-driver expect_failure '^FAIL dnr_top: net pixel_buffered has 0 drivers' \
+  python3 scripts/repair_cells.py dnr_top --def $cases/no_driver.def --place-def none --tile-lef none
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed checks: ${failures[*]}"
