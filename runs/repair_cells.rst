@@ -124,10 +124,11 @@ All                              5342    162.8     915    14640   4477.8
 
 A tile's port inputs are the top-to-tile paths seen from inside the tile
 (266 of its 313 start at ``wt_in_data`` and 27 at ``act_data``). The top's
-port inputs start at its ports or their input buffers. The top's "other"
-class holds hold buffers whose endpoint is not a flop's ``D``, ``SI``, a
-tile or a memory. Most hold buffers are placed after the clock tree, and
-the worst endpoint of each repair is a scan input::
+port inputs start at its ports or their input buffers. The "other" class
+holds the paths that fit none of the classes above, for example an
+endpoint that is a flop's ``SI`` reached from logic rather than from a
+flop. The top's hold buffers are inserted in three steps, and the worst
+endpoint of each step is a scan input::
 
     [INFO RSZ-0046] Found 880 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 2411 hold buffers.
@@ -169,9 +170,9 @@ at the top and 590 of 591 in each tile), where the two clocks come from
 different clock gates.
 
 (iii) The port-input and top-to-tile hold buffers follow from where the
-tiles' flops sit in time against the top's registers, and go away when the
-tiles' clock arrival is moved to match them. The tiles' port inputs carry
-2.862 mW of this figure.
+tiles' flops sit in time against the top's registers, so they will be
+addressed by that placement in time rather than by hold repair. The tiles'
+port inputs carry 2.862 mW of this figure.
 
 Cross-check and gaps
 --------------------

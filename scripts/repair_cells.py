@@ -93,7 +93,7 @@ class Library:
 
 
 class Design:
-    def __init__(self, path, library, units_needed=True):
+    def __init__(self, path, library):
         if not os.path.isfile(path):
             raise RepairError(f"missing DEF {path}")
         self.path = path
