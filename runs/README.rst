@@ -432,7 +432,7 @@ this file give the causes and fixes.
    * - top placement with the placer's own repair off, to GDS (``repair_trials.rst``)
      - 331d32e, one line changed
      - top
-     - routed, not signed off: 16,719 design-repair and 6,330 hold buffers
+     - routed, not signed off: 16,742 design-repair and 6,330 hold buffers
      - +25.3
      - 0
      - +6.9

@@ -48,9 +48,9 @@ large share of these buffers are placed for timing and not for a limit.
      - +21.4
      - +24.5
 
-The last trial was taken through to GDS. The routed top then held 16,719
-design-repair buffers against 20,103 in 1.1 (9,300 for slew, 4,274 for
-setup, 3,145 for length), but 6,330 hold buffers against 5,342, so the cells
+The last trial was taken through to GDS. The routed top then held 16,742
+design-repair buffers against 20,108 in 1.1 (9,300 for slew, 4,274 for
+setup, 3,145 for length and 23 others), but 6,330 hold buffers against 5,342, so the cells
 fell by only about 2,400. Its routed setup slack was +25.3 ps and hold +6.9
 ps, against +29.7 and +7.9 in 1.1. Since the gain was small and the hold
 buffers grew, it did not land. In that trial the repair after placement found
