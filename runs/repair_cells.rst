@@ -81,24 +81,16 @@ power and 4.7 % of the design's 153.775 mW.
 Most of them come from placement. Timing-driven global placement runs its
 own design repair, and its buffers carry the name ``rebuffer``, as setup
 repair's do. The place log shows that repair grew the placed area by 27 %
-in its first pass, and the repair after placement added only 1,171 buffers::
-
-    [INFO GPL-0107] Timing-driven: repair_design delta area: 1340.471 um^2 (+27.09%)
-    [INFO GPL-1013] Total timing-driven delta area: 1445.97 (+29.22%)
-    [INFO RSZ-0038] Inserted 1171 buffers in 465 nets.
-    [INFO RSZ-0059] Removed 3234 buffers.
-    [INFO RSZ-0040] Inserted 3287 buffers.
-
-The last two lines are setup repair after placement, so about 15,900 of the
+in its first pass (1,340 um2) and by 29 % in all (1,446 um2). The design
+repair after placement then added only 1,171 buffers on 465 nets, and setup
+repair after placement removed 3,234 buffers and inserted 3,287. The log
+lines are kept with the log excerpts in tools/. So about 15,900 of the
 15,985 placed ``rebuffer`` cells were left by placement's own repair, if
 setup repair removed and inserted only cells of that name. The
 ``load_slew`` and ``max_length`` buffers grow from 678 to 5,807 in the
 design repair on the global routes, which also found long wires and nets
-over the blocks::
-
-    [INFO RSZ-0037] Found 3313 long wires.
-    [INFO RSZ-9972] Found 4942 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 6374 buffers in 5493 nets.
+over the blocks. It found 3,313 long wires and 4,942 nets into or over the
+blocks that need sharper edges, and inserted 6,374 buffers on 5,493 nets.
 
 The tile has 543 design-repair cells, all of them ``rebuffer`` (3.26 mW for
 16 tiles). Its placement repair grew its area by 1.8 %, so the tile is not
@@ -128,15 +120,9 @@ port inputs start at its ports or their input buffers. The "other" class
 holds the paths that fit none of the classes above, for example an
 endpoint that is a flop's ``SI`` reached from logic rather than from a
 flop. The top's hold buffers are inserted in three steps, and the worst
-endpoint of each step is a scan input::
-
-    [INFO RSZ-0046] Found 880 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 2411 hold buffers.
-    [INFO RSZ-0032] Inserted 2290 hold buffers.
-    [INFO RSZ-0032] Inserted 596 hold buffers.
-
-The first two lines come from the top's clock tree stage and the third from
-its global routing stage. The last is the padding of 864 endpoints that
+endpoint of each step is a scan input. The clock tree stage found 880
+endpoints that missed hold and inserted 2,411 and then 2,290 hold buffers,
+and the global routing stage inserted 596. The last is the padding of 864 endpoints that
 meet hold too narrowly, before detailed routing. In the tile, 722 of the 915
 buffers come from the clock tree stage, and its worst endpoint is also a
 scan input (``u_requant_odd.operand_shift[2]$_DFF_P_/SI``).
