@@ -89,3 +89,180 @@ proc scan_stitch {in_port out_port max_flops strip_width buffer} {
   [$cell findITerm Y] connect $out_net
   puts "scan: [llength $order] flops stitched in $strips strips from $in_port to $out_port"
 }
+
+# Next stop of a scan chain from a net: the SI pin or the output port that
+# the net reaches through buffers and inverters alone, with the cells on
+# the way and the number of inverters among them.
+proc scan_next {net out_port} {
+  set found {}
+  set queue [list [list $net {} 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net path inversions
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $out_port} { lappend found [list port $bterm $path $inversions] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found [list flop $iterm $path $inversions]
+      } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set step [expr {[string match INV* $master] ? 1 : 0}]
+        lappend queue [list $output [concat $path [list $inst]] [expr {$inversions + $step}]]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan: net [$net getName] reaches [llength $found] scan inputs or ports, not one"
+  }
+  return [lindex $found 0]
+}
+
+# Flops of a chain in order, from its input port to its output port
+proc scan_trace {in_port out_port} {
+  set block [ord::get_db_block]
+  set flops {}
+  set hops {}
+  set net [[$block findBTerm $in_port] getNet]
+  while 1 {
+    lassign [scan_next $net $out_port] kind stop path inversions
+    lappend hops [list $path $inversions]
+    if {$kind eq "port"} break
+    set inst [$stop getInst]
+    lappend flops $inst
+    if {[llength $flops] > 100000} { error "scan: chain from $in_port does not end" }
+    set net [[$inst findITerm QN] getNet]
+  }
+  return [list $flops $hops]
+}
+
+# The clock gate or port behind a flop's clock pin, through the tree's
+# buffers and inverters
+proc scan_clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while 1 {
+    if {[llength [$net getBTerms]]} { return port }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return none }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} { return [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Clock arrival at a pin at one corner, midway between early and late
+proc scan_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late]} {
+    error "scan: no clock arrival at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Stitch a chain again once the clock tree stands. Its first and last flops
+# stay, so that its ports keep their wires. The others are ordered by the
+# arrival of their clock gate's branch, then of their leaf, the latest
+# first, so that a hop's capture clock comes no later than its launch clock
+# wherever the tree allows, and hops within one branch share its clock path.
+# Buffers and inverters left on the old hops without loads are removed.
+proc scan_restitch {in_port out_port corner} {
+  set block [ord::get_db_block]
+  lassign [scan_trace $in_port $out_port] flops hops
+  set count [llength $flops]
+  if {$count < 3} return
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+
+  # inversions of the hops that are rewired, from the second flop on
+  set inversions 0
+  set cells {}
+  foreach hop [lrange $hops 1 end-1] {
+    lassign $hop path steps
+    incr inversions $steps
+    lappend cells {*}$path
+  }
+  if {$inversions % 2} {
+    error "scan: the hops of the chain from $in_port invert an odd number of times"
+  }
+
+  # arrivals of the leaves and branches
+  set leaf_arrival [dict create]
+  set members [dict create]
+  foreach inst [lrange $flops 1 end-1] {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {![dict exists $leaf_arrival $leaf]} {
+      dict set leaf_arrival $leaf [scan_arrival [$inst getName]/CLK $corner]
+    }
+    dict lappend members [scan_clock_group $inst] [list $inst $leaf]
+  }
+  set order {}
+  dict for {group entries} $members {
+    set times [lmap entry $entries { dict get $leaf_arrival [lindex $entry 1] }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set rows {}
+    foreach entry $entries {
+      lassign $entry inst leaf
+      lassign [$inst getLocation] x y
+      lappend rows [list $inst [dict get $leaf_arrival $leaf] $y $x]
+    }
+    set rows [lsort -real -index 3 $rows]
+    set rows [lsort -real -index 2 $rows]
+    set rows [lsort -real -decreasing -index 1 $rows]
+    lappend order [list $mean [lmap row $rows { lindex $row 0 }]]
+  }
+  set middle {}
+  foreach group [lsort -real -decreasing -index 0 $order] {
+    lappend middle {*}[lindex $group 1]
+  }
+
+  # rewire the hops
+  set previous [[$first findITerm QN] getNet]
+  foreach inst [concat $middle [list $last]] {
+    set input [$inst findITerm SI]
+    $input disconnect
+    $input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # remove the old hops' cells that drive nothing now
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set kept {}
+    foreach cell $cells {
+      set output [[$cell findITerm Y] getNet]
+      set loads 0
+      if {$output ne "NULL"} {
+        set loads [llength [$output getBTerms]]
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} { incr loads }
+        }
+      }
+      if {$loads} {
+        lappend kept $cell
+        continue
+      }
+      odb::dbInst_destroy $cell
+      if {$output ne "NULL" && [llength [$output getITerms]] == 0} { odb::dbNet_destroy $output }
+      incr removed
+      set changed 1
+    }
+    set cells $kept
+  }
+
+  # the chain must hold the same flops
+  lassign [scan_trace $in_port $out_port] again
+  if {[llength $again] != $count || [lsort [lmap inst $again { $inst getName }]] ne [lsort [lmap inst $flops { $inst getName }]]} {
+    error "scan: the chain from $in_port changed its flops when stitched again"
+  }
+  puts "scan: $count flops of the chain from $in_port stitched again by clock arrival in [dict size $members] branches, $removed cells of old hops removed"
+}

@@ -13,7 +13,7 @@ TILE_SUMMARY = grep -h "^clock: \|^route:\|^final:\|^Design area\|^vt:\|^worst s
 
 # clock tree, port budgets and repair at both corners
 $(TILE)/stamps/cts: $(TILE)/3_place.odb FORCE
-	$(call stamp,$(@D)/place flow/dnr_tile/cts.tcl tools/tree_hook.tcl $(TILE_FIGURES) $(call common,dnr_tile))
+	$(call stamp,$(@D)/place flow/dnr_tile/cts.tcl flow/common/scan.tcl tools/tree_hook.tcl $(TILE_FIGURES) $(call common,dnr_tile))
 
 $(TILE)/4_cts.odb: $(TILE)/stamps/cts
 	@echo "clock tree: dnr_tile"

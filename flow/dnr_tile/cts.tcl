@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/dnr_tile/figures.tcl
 source $::env(FLOW_DIR)/dnr_tile/settings.tcl
 set results $::env(RESULTS_DIR)
@@ -34,6 +35,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
+
+# Stitch the chain again by the clock arrivals of the tree. Stitched by
+# place before the tree, its hops went between clock gates' branches that
+# the tree clocks apart, and took most of the tile's hold buffers.
+estimate_parasitics -placement
+scan_restitch scan_in scan_out ff
 
 # legalize the tree's cells
 detailed_placement

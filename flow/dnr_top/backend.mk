@@ -14,7 +14,7 @@ TOP_SUMMARY = grep -h "^clock: \|^route:\|^eco:\|^final:\|^Design area\|^vt:\|^w
 
 # clock tree, port budgets and repair at both corners
 $(TOP)/stamps/cts: $(TOP)/3_place.odb FORCE
-	$(call stamp,$(@D)/place flow/dnr_top/cts.tcl tools/top_tree_hook.tcl tools/top_repair_hook.tcl $(TOP_FIGURES) $(call common,dnr_top))
+	$(call stamp,$(@D)/place flow/dnr_top/cts.tcl flow/common/scan.tcl tools/top_tree_hook.tcl tools/top_repair_hook.tcl $(TOP_FIGURES) $(call common,dnr_top))
 
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 	@echo "clock tree: dnr_top"

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/dnr_top/figures.tcl
 source $::env(FLOW_DIR)/dnr_top/settings.tcl
 set results $::env(RESULTS_DIR)
@@ -148,6 +149,13 @@ read_constraints
 # hold need is met by the tree rather than by buffers on every address and
 # data bit.
 place_memory_clocks $memory_clock_lead $memory_clock_tolerance {estimate_parasitics -placement}
+
+# Stitch the top's own chains again by the clock arrivals of the tree, so
+# that their hops between clock gates' branches need no hold buffers.
+estimate_parasitics -placement
+foreach chain {16 17 18 19} {
+  scan_restitch "scan_in\[$chain\]" "scan_out\[$chain\]" ff
+}
 
 # legalize the tree's cells
 detailed_placement
