@@ -25,19 +25,24 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # weight chain from the previous tile
+# The previous tile holds its chain outputs for 30 ps past its registers'
+# mean clock arrival. Less the 10 ps that the two tiles' pins may stand
+# apart, 20 ps of that hold is credited here.
 set chain_in [get_ports {wt_in_*}]
 set_input_delay {*}$outside -max 410 $chain_in
-set_input_delay {*}$outside -min 0 $chain_in
+set_input_delay {*}$outside -min 20 $chain_in
 
 # weight chain to the next tile
 set chain_out [get_ports {wt_out_*}]
 set_output_delay {*}$outside -max 410 $chain_out
-set_output_delay {*}$outside -min 0 $chain_out
+set_output_delay {*}$outside -min -30 $chain_out
 
 # feeder and reset from the hub
+# The hub's registers are clocked with the tile's flops, and their clock to
+# output and the repeated wire to the farthest tile give at least 20 ps.
 set hub_in [get_ports {act_data* rst_n}]
 set_input_delay {*}$outside -max 360 $hub_in
-set_input_delay {*}$outside -min 0 $hub_in
+set_input_delay {*}$outside -min 20 $hub_in
 
 # collector in the hub
 set hub_out [get_ports {res_data* res_valid}]

@@ -276,9 +276,39 @@ tile, so the tile's scan budgets are 450 ps each way.
 Hold
 ~~~~
 
-Every minimum delay is 0: data launched at a clock edge reaches the other
-level no earlier than that edge. Each level then closes hold against its own
-clock tree alone, and flat timing across both levels checks what remains.
+The top's ports keep the specification's minimum delay of 0: data launched
+at a clock edge reaches the other level no earlier than that edge. Between
+the two levels, the tile's budgets share hold with its neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ports
+     - Minimum input delay (ps)
+     - Minimum output delay (ps)
+   * - ``wt_in_*``
+     - 20
+     -
+   * - ``wt_out_*``
+     -
+     - -30
+   * - ``act_data*``, ``rst_n``
+     - 20
+     -
+   * - every other port
+     - 0
+     - 0
+
+A tile must hold its chain outputs for 30 ps past its registers' mean clock
+arrival, which its chain register meets with its own clock to output (about
+45 ps at FF). The next tile is credited with 20 ps of that, and the other
+10 ps cover the difference between the two tiles' clock pins. The hub's
+registers and the repeated wire to each tile give the feeder and the reset
+more than 20 ps. With a minimum of 0 on these inputs, every tile took about
+300 hold buffers on them, which the top's own paths made unnecessary. Each
+level closes hold against its own clock tree and these budgets, and the
+top's sign-off, which reads the tiles' timing views, and flat timing across
+both levels check the hops between them.
 
 Flat timing
 -----------

@@ -32,17 +32,17 @@ reason = "scan flops are swapped in after the floorplan and the chain is stitche
 [[timing.port]]
 name = ["wt_in_*"]
 modes = ["func"]
-input_ns = [0.0, 0.41]
+input_ns = [0.02, 0.41]
 
 [[timing.port]]
 name = ["wt_out_*"]
 modes = ["func"]
-output_ns = [0.0, 0.41]
+output_ns = [-0.03, 0.41]
 
 [[timing.port]]
 name = ["act_data*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.36]
+input_ns = [0.02, 0.36]
 
 [[timing.port]]
 name = ["res_data*", "res_valid"]
