@@ -136,19 +136,28 @@ for {set k 1} {$k <= $steps} {incr k} {
 }
 puts [format "clock: tile trunk of %d buffers, %.1f um from the clock port to its centre" $clock_cells $length]
 
-# balance the trunk against the registers
+# Clock the memories ahead of the registers that drive them, so that their
+# hold need is met by the tree rather than by buffers on every address and
+# data bit.
 estimate_parasitics -placement
-balance_tiles {estimate_parasitics -placement}
+place_memory_clocks $memory_clock_lead $memory_clock_tolerance {estimate_parasitics -placement}
+
+# legalize the tree's cells
+detailed_placement
+
+# Balance the trunk against the registers only once the memory gates have
+# moved and the tree is legal, and legalize each delay buffer before the
+# offset is read again. Balanced ahead of both, the tiles came 24 ps early:
+# the moved gates slowed the registers by 9 ps, and legalizing a delay
+# buffer that lay on the trunk's last repeater at the port made the trunk
+# 15 ps faster.
+estimate_parasitics -placement
+balance_tiles {estimate_parasitics -placement} {{} detailed_placement}
 
 # Read the constraints again now that the tree stands, so that the port
 # delays count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_constraints
-
-# Clock the memories ahead of the registers that drive them, so that their
-# hold need is met by the tree rather than by buffers on every address and
-# data bit.
-place_memory_clocks $memory_clock_lead $memory_clock_tolerance {estimate_parasitics -placement}
 
 # Stitch the top's own chains again by the clock arrivals of the tree, so
 # that their hops between clock gates' branches need no hold buffers.
@@ -156,9 +165,6 @@ estimate_parasitics -placement
 foreach chain {16 17 18 19} {
   scan_restitch "scan_in\[$chain\]" "scan_out\[$chain\]" ff
 }
-
-# legalize the tree's cells
-detailed_placement
 
 # tree figures before repair
 estimate_parasitics -placement

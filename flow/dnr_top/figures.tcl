@@ -187,37 +187,71 @@ proc tile_offset {} {
   return [list [expr {[mean $flops] - $registers}] $registers]
 }
 
-# Balance the tile trunk against the registers at SS. Delay buffers go at
-# the clock port, in front of whichever side is early, until the tiles' own
-# flops come within the tolerance of the registers' mean arrival or pass it.
-# The trunk is the side whose first cell is a tile_clock or tile_delay
-# buffer. The update script refreshes the parasitics after each buffer, and
-# the two scripts of around, if given, run before and after each insertion.
-proc balance_tiles {update {around {}}} {
+# Put one delay buffer at the clock port, in front of the register tree if
+# the tiles are late, else in front of the trunk. The trunk is the side whose
+# first cell is a tile_clock or tile_delay buffer.
+proc add_port_pad {late} {
   set block [ord::get_db_block]
   set net [[$block findBTerm clk] getNet]
   set box [[$block findBTerm clk] getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMin] / 1000.0 - 2}]]
+  set trunk {}
+  set tree {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^tile_(clock|delay)_} [[$iterm getInst] getName]]} {
+      lappend trunk [sta::db_to_sta_pin $iterm]
+    } else {
+      lappend tree [sta::db_to_sta_pin $iterm]
+    }
+  }
+  set prefix [expr {$late ? "clock_delay" : "tile_delay"}]
+  set name ${prefix}_[incr ::clock_cells]
+  insert_buffer -load_pins [expr {$late ? $tree : $trunk}] -buffer_cell $::clock_delay_buffer \
+    -location $location -buffer_name $name -net_name $name
+}
+
+# Delay buffer of one side whose input is on the clock port's net, or none
+proc port_pad {prefix} {
+  set net [[[ord::get_db_block] findBTerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp "^${prefix}_" [[$iterm getInst] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Take one delay buffer off the clock port, and the wires of both its nets,
+# which the router joins again.
+proc take_port_pad {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "clock: no delay buffer $name" }
+  set nets [lmap pin {A Y} { [[$inst findITerm $pin] getNet] getName }]
+  # Check the match first: remove_buffers with no instance strips every buffer.
+  set cells [get_cells $name]
+  if {[llength $cells] != 1} { error "clock: $name matches [llength $cells] cells" }
+  remove_buffers $cells
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+
+# Balance the tile trunk against the registers at SS. Delay buffers go at
+# the clock port, in front of whichever side is early, until the tiles' own
+# flops come within the tolerance of the registers' mean arrival or pass it.
+# The update script refreshes the parasitics after each buffer, and the two
+# scripts of around, if given, run before and after each insertion.
+proc balance_tiles {update {around {}}} {
   lassign [tile_offset] offset registers
   puts [format "clock: tiles' own flops %+.1f ps from the registers' mean arrival of %.1f ps at SS" $offset $registers]
   set late [expr {$offset > 0}]
   set pads 0
   while {abs($offset) > $::clock_balance_tolerance && ($offset > 0) == $late && $pads < 20} {
-    set trunk {}
-    set tree {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[regexp {^tile_(clock|delay)_} [[$iterm getInst] getName]]} {
-        lappend trunk [sta::db_to_sta_pin $iterm]
-      } else {
-        lappend tree [sta::db_to_sta_pin $iterm]
-      }
-    }
-    set prefix [expr {$late ? "clock_delay" : "tile_delay"}]
-    set name ${prefix}_[incr ::clock_cells]
     if {[llength $around]} { eval [lindex $around 0] }
-    insert_buffer -load_pins [expr {$late ? $tree : $trunk}] -buffer_cell $::clock_delay_buffer \
-      -location $location -buffer_name $name -net_name $name
+    add_port_pad $late
     if {[llength $around]} { eval [lindex $around 1] }
     incr pads
     eval $update
@@ -225,6 +259,37 @@ proc balance_tiles {update {around {}}} {
   }
   puts [format "clock: %d delay buffers, tiles' own flops %+.1f ps from the registers' mean arrival of %.1f ps at SS" \
     $pads $offset $registers]
+}
+
+# Balance the routed tiles once more, one delay buffer at a time. A buffer
+# on the early side is taken off before one is added to the late side. The
+# allowance is added to the offset that the flow's extraction gives, and
+# the round script makes each change and extracts the wires again.
+proc balance_routed_tiles {allowance round} {
+  lassign [tile_offset] offset registers
+  set offset [expr {$offset + $allowance}]
+  puts [format "clock: routed, tiles' own flops %+.1f ps from the registers' mean arrival of %.1f ps at SS, allowance %+.1f ps included" \
+    $offset $registers $allowance]
+  set late [expr {$offset > 0}]
+  set changes 0
+  while {abs($offset) > $::clock_balance_tolerance && ($offset > 0) == $late && $changes < 6} {
+    set pad [port_pad [expr {$late ? "tile_delay" : "clock_delay"}]]
+    if {$pad ne ""} {
+      puts "clock: routed, $pad taken off"
+      {*}$round [list take_port_pad $pad]
+    } else {
+      puts "clock: routed, delay buffer added in front of the [expr {$late ? {registers} : {tiles}}]"
+      {*}$round [list add_port_pad $late]
+    }
+    incr changes
+    lassign [tile_offset] offset registers
+    set offset [expr {$offset + $allowance}]
+  }
+  puts [format "clock: routed, %d changes, tiles' own flops %+.1f ps from the registers' mean arrival of %.1f ps at SS, allowance %+.1f ps included" \
+    $changes $offset $registers $allowance]
+  if {abs($offset) > $::clock_balance_tolerance} {
+    error "clock: routed tiles stay [format %+.1f $offset] ps from the registers, over the tolerance of $::clock_balance_tolerance ps"
+  }
 }
 
 # Leaf buffers that clock port registers early at SS by more than the

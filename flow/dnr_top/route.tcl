@@ -65,6 +65,43 @@ if {[llength $leaves]} {
 }
 puts "route: [llength $leaves] leaf buffers of early port registers delayed"
 
+# One change to the routed clock. Only new cells are placed, and the nets
+# that lost their wires are routed again and extracted.
+# The cells are freed again by name, since a change may remove one.
+proc routed_round {change} {
+  global bottom_layer top_layer reports results rcx_rules
+  set block [ord::get_db_block]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed [$inst getName]
+    }
+  }
+  global_route -start_incremental
+  eval $change
+  detailed_placement
+  foreach name $fixed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports/5_route_drc.rpt -verbose 1
+  global_connect
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $results/5_route.spef
+  read_spef $results/5_route.spef
+}
+
+# Balance the tiles once more on the routed wires, which the global routes
+# foretold 13 ps in the tiles' favour. The flow's extraction also reads the
+# trunk faster than sign-off's, so its offset takes an allowance.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
+balance_routed_tiles $tile_extraction_allowance routed_round
+
 # Repair setup and hold on the extracted wires. The layout tool's repair
 # on routed wires stands in its hook, and its reroutes are checked again.
 set drc_report $reports/5_route_drc.rpt

@@ -95,6 +95,13 @@ set port_buffer BUFx2_ASAP7_75t_R
 set signal_layers M2-M7
 set port_skew_bound 25
 
+# routed tile balance
+# Sign-off extracts the routed top with OpenROAD, whose extraction of the 1.1
+# top put the tiles' own flops 7.4 ps later against the registers than the flow's
+# extraction did (trunk 10.4 ps slower, registers 4.1 ps), and the routed
+# balance adds that to the flow's offset.
+set tile_extraction_allowance 7.4
+
 # timing ECO
 # Paths under the setup target at SS give up one hold buffer where every
 # endpoint behind it keeps the floor of hold slack at FF, which is above one
