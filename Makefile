@@ -95,7 +95,7 @@ $(BUILD)/%/stamps/place: $(BUILD)/%/2_floorplan.odb $$(PLACE_$$*) FORCE
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
 	@echo "placement: $*"
-	@$(call layout,$*,place,3_place)
+	@$(call layout,$*,place,3_place,$(PLACE_VARS_$*))
 	@grep -h "^scan:\|^Design area\|^vt:\|^gating:\|^tree:\|^worst slack\|^tns" $(@D)/logs/3_place.log
 
 # picture of the placed layout

@@ -6,7 +6,8 @@ FLOORPLAN_dnr_top := flow/dnr_top/pins.tcl flow/dnr_top/grid.tcl flow/common/sca
 	$(TILE)/views/dnr_tile.lef
 
 # Placement stitches the scan chains after a first pass.
-PLACE_dnr_top := flow/dnr_top/chains.tcl
+PLACE_dnr_top := flow/dnr_top/chains.tcl flow/dnr_top/scan_enable.tcl tools/top_place_hook.tcl
+PLACE_VARS_dnr_top := PLACE_HOOK=tools/top_place_hook.tcl
 
 .PHONY: top-image top-check
 

@@ -17,6 +17,11 @@ set_routing_layers -signal $signal_layers
 # left free here and the shift paths get their repairs too.
 unset_case_analysis [get_ports scan_en]
 
+# The layout tool's repair settings stand in its hook.
+if {[info exists ::env(PLACE_HOOK)]} {
+  source $::env(PLACE_HOOK)
+}
+
 # first placement, for the scan order
 global_placement -density $place_density -skip_io
 source $::env(FLOW_DIR)/dnr_top/chains.tcl
@@ -24,8 +29,19 @@ source $::env(FLOW_DIR)/dnr_top/chains.tcl
 # port buffers
 buffer_ports -inputs -outputs
 
+# The enable gets a tree of its own after placement, so the repairs of
+# timing-driven placement must leave it alone.
+source $::env(FLOW_DIR)/dnr_top/scan_enable.tcl
+set enable [enable_net]
+$enable setDoNotTouch 1
+
 # timing-driven placement
 global_placement -timing_driven -routability_driven -density $place_density
+
+# scan enable tree
+$enable setDoNotTouch 0
+build_enable_tree $scan_enable_levels
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
