@@ -797,7 +797,8 @@ def check_scan(design, settings, context):
 
     def next_stops(net):
         # Follow buffers and inverters from a net to the scan inputs that it
-        # reaches. Repair splits nets with inverter pairs as well as buffers.
+        # reaches. Repair splits nets with inverter pairs as well as buffers,
+        # and may take the clock inverters (CKINVDC) for them.
         stops = []
         queue = [net]
         seen = set()
@@ -820,7 +821,7 @@ def check_scan(design, settings, context):
                     stops.append((component, "Q"))
                 elif master == "dnr_tile" and pin == "scan_in":
                     stops.append((component, "scan_out"))
-                elif master.startswith(("BUF", "INV", "HB")) and pin == "A":
+                elif master.startswith(("BUF", "INV", "HB", "CKINVDC")) and pin == "A":
                     output = net_of.get((component, "Y"))
                     if output:
                         queue.append(output)

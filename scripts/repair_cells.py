@@ -17,6 +17,7 @@ HOLD = re.compile(r"^hold\d+$")
 REPAIR_KINDS = ["rebuffer", "load_slew", "max_length", "max_cap", "wire", "fanout"]
 
 BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^(INV|CKINVDC)")
 CLOCK_BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
@@ -234,7 +235,7 @@ class Design:
         master = self.masters[inst]
         if BUFFER.match(master):
             return True
-        if not master.startswith("INV"):
+        if not INVERTER.match(master):
             return False
         return inverters or (DESIGN_REPAIR.match(inst) or HOLD.match(inst)) is not None
 
