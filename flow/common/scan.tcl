@@ -109,10 +109,10 @@ proc scan_next {net out_port} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDFH* $master] && $pin eq "SI"} {
         lappend found [list flop $iterm $path $inversions]
-      } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
         set output [[$inst findITerm Y] getNet]
         if {$output eq "NULL"} continue
-        set step [expr {[string match INV* $master] ? 1 : 0}]
+        set step [expr {[regexp {^(INV|CKINV)} $master] ? 1 : 0}]
         lappend queue [list $output [concat $path [list $inst]] [expr {$inversions + $step}]]
       }
     }
