@@ -30,3 +30,9 @@ set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# The chain and hub ports face the neighbouring tiles and the hub in the
+# shift too, so they keep the functional mode's share of hold.
+set_input_delay {*}$outside -min 20 [get_ports {wt_in_*}]
+set_input_delay {*}$outside -min 20 [get_ports {act_data* rst_n}]
+set_output_delay {*}$outside -min -30 [get_ports {wt_out_*}]

@@ -31,17 +31,17 @@ reason = "scan flops are swapped in after the floorplan and the chain is stitche
 # Port budgets of the tile, derived from the top's wires
 [[timing.port]]
 name = ["wt_in_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.02, 0.41]
 
 [[timing.port]]
 name = ["wt_out_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [-0.03, 0.41]
 
 [[timing.port]]
 name = ["act_data*", "rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.02, 0.36]
 
 [[timing.port]]
