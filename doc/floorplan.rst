@@ -305,6 +305,17 @@ than 3,000 flops or crosses a clock domain.
 A chain that would end on the first stage of a synchronizer starts with that
 flop instead.
 
+The clock tree stage stitches each chain of the top's flops and the tile's
+chain again once the tree stands. The first and last flops and the ports
+stay, and the flops between them are ordered by the clock arrival at FF of
+their clock gate's branch, then of their leaf buffer, the latest first, so
+that a hop's capture clock comes no later than its launch clock except
+between branches that arrive together. Stitched by place, the
+hops went between branches that the tree clocks apart, and hold repair put
+590 buffers on them in each tile and 3,548 in the top. The count and
+length of every chain stay as in the table, and the scan-shift simulation
+shifts every chain through the final netlists.
+
 No chain passes from a tile's flops to the top's or back. A tile's chain
 enters from its ``scan_in`` port and leaves through a buffer to its
 ``scan_out`` port, and the tester's input and output budgets in scan shift

@@ -20,8 +20,8 @@ FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
 CLOCK_BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 
-KINDS = ["logic", "flops", "clock gates", "clock tree", "design repair", "setup repair", "hold repair",
-         "port buffers", "tie cells", "tap cells"]
+KINDS = ["logic", "flops", "clock gates", "clock tree", "scan enable tree", "design repair", "setup repair",
+         "hold repair", "port buffers", "tie cells", "tap cells"]
 
 # kinds by master
 MASTER_KINDS = [("tap cells", re.compile(r"^TAPCELL")), ("tie cells", re.compile(r"^TIE")),
@@ -33,6 +33,7 @@ MASTER_KINDS = [("tap cells", re.compile(r"^TAPCELL")), ("tie cells", re.compile
 NAME_KINDS = [
     ("clock tree", re.compile(r"^(clkbuf_\S+|clkload\d+|delaybuf_\d+|tile_clock_\d+|tile_delay_\d+|clock_delay_\d+|memory_delay_\d+"
                               r"|port_delay\d*|p?clk_root\d*)$")),
+    ("scan enable tree", re.compile(r"^scan_enable_\d+_\d+$")),
     ("design repair", re.compile(r"^(wire|max_cap|max_length|load_slew|fanout|rebuffer)\d+$")),
     ("setup repair", re.compile(r"^(split|clone|remap)\d+$")),
     ("hold repair", re.compile(r"^hold\d+$")),
