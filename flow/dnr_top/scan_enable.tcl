@@ -70,8 +70,9 @@ proc build_enable_tree {levels} {
       set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 
       # move the cluster onto a new buffer
+      # A net may not share its buffer's name, which netlist readers refuse.
       set name scan_enable_${level}_$count
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
       foreach pin $cluster {
         set iterm [lindex $pin 0]
