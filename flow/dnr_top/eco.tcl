@@ -53,6 +53,50 @@ proc hold_behind {inst} {
 # margin while their setup stays under its margin. Each such path gives up
 # one hold buffer, where every endpoint behind that buffer keeps the floor
 # of hold slack at FF, which is more than one hold buffer's delay there.
+# Port registers clocked later than the bound at SS get a faster clock
+# path: the leaf buffer that clocks only late registers, and the clock gate
+# and buffers above it that drive nothing else, take the SLVT cell of the
+# same size. The cells keep their footprint and pins, so no wire changes.
+# The routed tree clocked the pixel input's data register 39 ps after the
+# mean, past the 34.7 ps that sign-off allows.
+set arrivals [register_arrivals clk ss]
+set average [mean [dict values $arrivals]]
+set swapped {}
+foreach name [port_registers clk] {
+  if {![dict exists $arrivals $name/CLK] || [dict get $arrivals $name/CLK] - $average <= $port_skew_bound} continue
+  set net [[sta::sta_to_db_pin [get_pins $name/CLK]] getNet]
+  while 1 {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } elseif {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|ICG)\w*_ASAP7_75t_(R|L|SL)$} [[$driver getMaster] getName]]} break
+    set exclusive 1
+    foreach iterm $sinks {
+      set sink [$iterm getInst]
+      set pin [get_full_name [sta::db_to_sta_pin $iterm]]
+      if {$sink in $swapped} continue
+      if {[dict exists $arrivals $pin] && [dict get $arrivals $pin] - $average > $port_skew_bound / 2.0} continue
+      set exclusive 0
+    }
+    if {!$exclusive} break
+    if {$driver ni $swapped} { lappend swapped $driver }
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    set net [$input getNet]
+  }
+}
+set count 0
+foreach inst $swapped {
+  set master [[$inst getMaster] getName]
+  set faster [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL]
+  if {$faster eq $master} continue
+  $inst swapMaster [[ord::get_db] findMaster $faster]
+  puts "eco: [$inst getName] from $master to $faster"
+  incr count
+}
+puts "eco: $count clock cells of late port registers made faster"
+
 set removed {}
 set paths [find_timing_paths -path_delay max -scene ss -group_path_count 1000 -endpoint_path_count 1 \
   -slack_max $eco_setup_target]
