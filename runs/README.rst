@@ -449,3 +449,73 @@ this file give the causes and fixes.
      - 0
      - 
      - 
+   * - chains of both levels stitched again after the tree, tile chain and hub inputs credited with 20 ps of hold (``release_1.2.rst``)
+     - 1c69c38
+     - tile
+     - routed: 320 hold buffers against 915
+     - +20.3
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 
+   * - top without the layout tool's noise cures, scan enable tree, tiles balanced after routing (``release_1.2.rst``)
+     - 7bbcc1b
+     - top
+     - routed: 4,514 design-repair and 2,705 hold buffers, 34,459 cells without taps
+     - +29.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 6,007
+   * - tile chain inputs credited with 30 ps of hold, top rebuilt on its views (``release_1.2.rst``)
+     - trial on c8144ee
+     - tile and top
+     - routed, dropped: tile 266 hold buffers, but top setup +13.6 and hold +3.9 after the ECO
+     - +13.6
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 
+   * - tile clock tree of BUFx12f, BUFx6f and BUFx4f only (``release_1.2.rst``)
+     - trial on c8144ee
+     - tile
+     - routed, dropped: 272 clock buffers against 236, tiles' power +2.3 mW on the same activity
+     - +17.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 
+   * - sign-off with --record on both levels (``release_1.2.rst``)
+     - 7bbcc1b
+     - tile and top
+     - PARTIAL, the 7 checks run passed
+     - +26.8 / +30.0
+     - 0
+     - +7.4 / +9.4
+     - 0
+     - 0
+     - 2,350 / 6,007
+   * - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, first attempt (``release_1.2.rst``)
+     - 00d067e
+     - tile and top
+     - tile PASS; top FAIL on port-register skew at SS, 35.0 ps against 34.7
+     - +26.8 / +30.0
+     - 0
+     - +7.4 / +9.4
+     - 0
+     - 0
+     - 2,350 / 6,007
+   * - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone (``release_1.2.rst``)
+     - d9850cc
+     - tile and top
+     - tile PASS; top FAIL on the record alone, whose power figure was written without the tile's results
+     - +26.8 / +17.9
+     - 0
+     - +7.4 / +7.3
+     - 0
+     - 0
+     - 2,350 / 6,060

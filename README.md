@@ -31,98 +31,126 @@ The package lands in `build/handoff/` (`make views` builds it alone), with a
 guide to it is `doc/integration.rst`, and the package's own timing is
 recorded in `runs/handoff_timing.rst`.
 
-## Release 1.1
+## Release 1.2 candidate
 
-Release 1.1 is commit cff59cd. Its power figures showed the 19 SRAMs drawing
-an estimated 76.1 mW at idle in 1.0, almost all of it on their clock pins,
-which were charged on every edge (`runs/memory_power.rst`). Each SRAM
-wrapper now clocks its macro through a clock gate enabled only in cycles in
-which the macro is selected and held off in test mode (`doc/plan.rst`,
-section Memory clocks). The clock tree places each memory's clock 55 ps
-ahead of the registers that drive it at SS, so that the memories' 50 ps
-hold is met by the clock rather than by buffers on their inputs, and a
-timing ECO stage on the routed top takes surplus hold buffers off the
-near-critical port inputs (`runs/memory_clock.rst`). The APB port's pins
-now stand on the north edge as one group in bit order, which the floorplan
-check holds. The package's parasitics are extracted from each level's routed
-DEF by the step that `tools/README.rst` names, and the package now times
-within 1.0 ps of sign-off. The tile did not change.
+Release 1.1 at cff59cd is still the signed-off release. Release 1.2 is not
+declared: its candidate, commit d9850cc, misses two of its own targets and
+has not yet passed a whole release run (below). The candidate keeps the
+function, the RTL, the outlines and the floorplan of release 1.1 and takes
+out most of its repair cells, at their causes (`runs/release_1.2.rst`, with the 1.1 classes in
+`runs/repair_cells.rst`):
 
-Both levels give SIGNOFF PASS with the release bars at cff59cd, and `make
-signoff SIGNOFF_FLAGS=--release` from a clean clone rebuilt both levels,
-byte for byte as in the checkout (the tile as in release 1.0), signed them
-off, built and timed the package and passed every check of its own in 76
-minutes (`runs/release_1.1.rst`, excerpts in `runs/dnr_tile_release.txt`
-and `runs/dnr_top_release.txt`).
+- The layout tool's stock placement cured every net into or over a
+  hardened block, and the resets, against noise from their neighbours,
+  which neither the specification nor sign-off asks for. With the cures off
+  in the top's placement settings (`tools/README.rst`), the top's
+  design-repair buffers fell from 20,108 to 4,514. The scan enable gets a
+  tree of its own by place (610 buffers in three levels).
+- Both levels stitched their chains by place before the clock tree, so
+  their hops ran between clock gates' branches that the tree clocks apart.
+  The clock tree stage now stitches each chain again by clock arrival, with
+  the same flops, ports and lengths, and the scan hops took 62 hold buffers
+  in the top instead of 3,548 and 36 in each tile instead of 590.
+- The tile's chain outputs must now hold 30 ps past its mean clock arrival,
+  and its chain and hub inputs are credited with 20 ps of hold, which the
+  top's sign-off and flat timing check on every hop (`doc/timing.rst`). Each
+  tile holds 320 hold buffers instead of 915.
+- The tiles' own flops sat about 31 ps after the top's registers at SS on
+  sign-off's extraction, because the clock tree stage balanced the tiles'
+  trunk before the memory clock gates moved and before legalization, and
+  nothing balanced after routing. The balance now runs after both, and
+  again on the routed wires, and the tiles' flops sit 6.3 ps before the
+  registers' mean on the flow's extraction. The timing ECO gives the clock
+  path of port registers that the routed tree clocks late SLVT cells, which
+  keeps them within sign-off's bound of 34.7 ps.
+
+Standard-cell power at full load fell from 153.8 to 150.1 mW, 0.07 mW
+above the 150.0 mW that release 1.2 aims at. The tiles hold 90% of it, in
+their flops, logic and clock trees, and none of the changes tried on them
+gained (`runs/release_1.2.rst`, section Targets of this release).
+
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of d9850cc
+rebuilt both levels and gave SIGNOFF PASS for the tile with the release
+bars. Every check of the top passed but the record: its power figure
+(79.8 mW) had been written by a run that lacked the tile's results, and the
+whole run reads 192.5 mW. The top's setup at SS is +17.9 ps there, at the
+pixel input's data registers, which the ECO's faster clock path brought
+earlier while their input paths kept four or five hold buffers, under the
++20 ps that release 1.2 aims at. Flat timing gives +17.9 ps and +7.3 ps.
 
 ## Targets and results
 
-Every target of the specification, and the targets of release 1.1, are
-listed below with the measured figure and the run that made it. The figures
-come from the release runs at cff59cd (`runs/release_1.1.rst`, figures in
-`runs/signoff.csv`). Every target is met and no item is open; the known
-limits below stand beside them.
+Every target of the specification, and the targets of releases 1.1 and
+1.2, are listed below with the measured figure and the run that made it.
+The figures come from the clean-clone release run of the 1.2 candidate at
+d9850cc (`runs/release_1.2.rst`), and the signed-off figures of release 1.1
+are in `runs/release_1.1.rst`. Every target of the specification is met by
+the candidate. Of the targets of release 1.2, the top's setup (+17.9 ps
+against +20 ps) and the standard-cell power at full load (0.07 mW over) are
+missed, and the top's sign-off record still holds a stale power figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | both levels | `dnr_tile`: SIGNOFF PASS, 28 checks; `dnr_top`: SIGNOFF PASS, 30 checks, with the levels, goals and record checks; both with the release bars | `signoff run --release` and `make signoff` at cff59cd |
-| Core clock, setup | 1.44 GHz (694 ps) at SS, 0.63 V, 100 C, 5% OCV; release 1.1: at least +20 ps at each level and flat | tile +23.9 ps, top +28.1 ps; flat across both levels +24.0 ps; weight-chain hop from tile 8 to tile 9 around the keep-out +142.5 ps (hold +96.2 ps at FF) | sign-off slack; `runs/flat_timing.rst` |
-| Hold | at SS and FF; release 1.1: at least +5 ps | tile +5.7 ps, top +7.9 ps (FF); flat +5.6 ps | sign-off slack; `runs/flat_timing.rst` |
+| Sign-off | both levels | release 1.1: SIGNOFF PASS at both levels with the release bars (cff59cd); candidate d9850cc: `dnr_tile` SIGNOFF PASS, 27 checks; `dnr_top` 28 checks passed and the record failed on its power figure | `make signoff SIGNOFF_FLAGS=--release` at cff59cd and d9850cc |
+| Core clock, setup | 1.44 GHz (694 ps) at SS, 0.63 V, 100 C, 5% OCV; releases 1.1 and 1.2: at least +20 ps at each level and flat | +26.8 ps tile, +17.9 ps top (under the +20 ps of release 1.2); flat across both levels +17.9 ps; weight-chain hop from tile 8 to tile 9 around the keep-out +197.9 ps (hold +82.5 ps at FF) | sign-off slack; `make flat-compare` |
+| Hold | at SS and FF; releases 1.1 and 1.2: at least +5 ps | tile +7.4 ps, top +7.3 ps (FF); flat +7.3 ps | sign-off slack; `make flat-compare` |
 | APB clock | 100 MHz, asynchronous | `pclk` at 10 ns; every crossing through a synchronizer or handshake, each bounded to one core period | sign-off crossings and exceptions (12 and 3 items) |
 | Uncertainty | 21 ps setup, 8 ps hold | in every clock of both modes at both levels | sign-off clocks |
-| Port budgets | 312 ps in (pixel, hidden state), 278 ps in (motion vectors), 347 ps out, APB 5 ns each way | as given, from the mean clock arrival at the top's registers; port-register skew 21.0 ps at the top, 14.7 ps in the tile | sign-off sdc (21 items) and clocks |
-| Modes | functional, and scan shift at 100 MHz | both signed off: shift setup +6,779.5 ps (top), +7,727.9 ps (tile), hold as in functional mode; 20 chains shifted through the final netlists, 65,643 bits, 0 mismatches, no memory clocked or enabled | sign-off slack; scan-shift check |
+| Port budgets | 312 ps in (pixel, hidden state), 278 ps in (motion vectors), 347 ps out, APB 5 ns each way | as given, from the mean clock arrival at the top's registers; port-register skew 24.4 ps at the top, 15.0 ps in the tile | sign-off sdc (21 items) and clocks |
+| Modes | functional, and scan shift at 100 MHz | both signed off: shift setup +6,878.4 ps (top), +7,754.2 ps (tile), hold as in functional mode; 20 chains shifted through the final netlists, 65,643 bits, 0 mismatches, no memory clocked or enabled | sign-off slack; scan-shift check |
 | Outline | rectangle, 2:1 | die 552.960 x 276.480 um; tile 49.302 x 77.760 um, within the die-area goals | sign-off goals; `doc/plan.rst` |
-| Utilization | tiles 68%, top 62% | tile 67.6%, top 61.6% (routed) | floorplan check |
+| Utilization | tiles 68%, top 62% | tile 66.5%, top 60.4% (routed), outlines unchanged | floorplan check |
 | Channels | at most 10 um between tiles | 9.978 um across, 9.984 um between rows | floorplan check |
-| Keep-out | 45 x 45 um, off centre in the tile field, where the die runs hottest | 45.000 x 45.000 um at (315.738, 106.110) um, row 2, column 3 of the field; 97.6% of the hottest tile slot's power density (rank 4 of 17) | floorplan check; `make power-map` |
+| Keep-out | 45 x 45 um, off centre in the tile field, where the die runs hottest | 45.000 x 45.000 um at (315.738, 106.110) um, row 2, column 3 of the field; 97.6% of the hottest tile slot's power density in release 1.1 (rank 4 of 17) | floorplan check; `make power-map` |
 | Edges | input streams west, outputs east, APB north; release 1.1: each interface one group in bit order | as specified, no pin on the south edge; APB port in 8.64 um of the north edge, every bus in bit order | floorplan check (pin sides, pin order); `doc/integration.rst` |
 | Routing layers | tiles M1 to M6, top to M7 | tile to M6, top to M7 | sign-off routing |
-| Static IR drop | 3% a rail, 3 mW per active SRAM | tile 0.38%, top 0.56%, against 1.5% each | sign-off ir |
-| SLVT | at most 28% of cells | tile 20.8%, top 19.0%, 20.5% in all | cell-mix check |
-| Power | idle at most 15%, half rate at most 60% of full load, standard cells at TT; release 1.1: full load at most 156.5 mW | 153.8 mW full load (153.4 in 1.0), idle 13.8 mW (9.0%), half rate 83.1 mW (54.1%) | `make power-figures` |
-| SRAM power | release 1.1: at most 7.6 mW at idle, a tenth of 1.0's 76.1 mW | idle 2.4 mW, half rate 6.6 mW, full load 11.0 mW, estimates from typical-only views (1.0: 76.1, 76.2, 76.4); with the standard cells 16.3, 89.8 and 164.7 mW | `make power-figures`; `runs/memory_power.rst` |
-| Memory hold buffers | release 1.1: on the memories' inputs at most a quarter of 1.0's | 158 against 912 (17%); 5,342 hold buffers in the top against 5,632 | `make memory-timing` on each layout; `runs/memory_clock.rst` |
+| Static IR drop | 3% a rail, 3 mW per active SRAM | tile 0.39%, top 0.48%, against 1.5% each | sign-off ir |
+| SLVT | at most 28% of cells | tile 19.7%, top 12.7%, 18.8% in all | cell-mix check |
+| Power | idle at most 15%, half rate at most 60% of full load, standard cells at TT; release 1.2: full load at most 150.0 mW | 150.1 mW full load (150.073; 153.8 in 1.1), missed by 0.07 mW; idle 13.4 mW (8.9%), half rate 81.1 mW (54.0%) | `make power-figures` |
+| SRAM power | release 1.1: at most 7.6 mW at idle, a tenth of 1.0's 76.1 mW | idle 2.4 mW, half rate 6.9 mW, full load 11.5 mW, estimates from typical-only views (1.0: 76.1, 76.2, 76.4); with the standard cells 15.8, 88.0 and 161.5 mW | `make power-figures`; `runs/memory_power.rst` |
+| Memory hold buffers | release 1.1: on the memories' inputs at most a quarter of 1.0's | 71 against 912 (8%); 2,705 hold buffers in the top | `make memory-timing` on each layout; `runs/memory_clock.rst` |
 | Clock gating | at least 95% of flops | tile 99.0%, top 98.0%, 98.8% in all; each SRAM behind a clock gate of its own | cell-mix check |
 | Throughput | one pixel every 40 cycles | 39.69 cycles a pixel (5,080 cycles a 128-column row) | sign-off bench, `workload` |
 | Reduced-strip runs | idle and half rate on one reduced strip, each under 50,000 cycles | idle 11,057 cycles, half rate 29,132 cycles | sign-off bench |
-| Cells | about 14,500 a tile, 33,000 in the top, 265,000 placed | tile 13,687 synthesized and 15,614 routed; top 25,869 synthesized and 53,876 routed; 303,700 routed in all, by kind below | sign-off size; cell-mix check |
+| Cells | about 14,500 a tile, 33,000 in the top, 265,000 placed; release 1.2: at most 288,000 routed, the top's design repair at most 10,000, each tile's hold buffers at most 400 | tile 13,687 synthesized, 14,490 placed and 15,012 routed; top 25,668 synthesized, 30,738 placed and 34,459 routed; 262,578 placed and 274,651 routed in all, by kind below; the top's design repair 4,514, each tile's hold buffers 320 | sign-off size; cell-mix check |
 | MAC lanes | 16 planned, 8 to 16 | 16 (`LANES`) | `runs/trial_synthesis.rst` |
 | SRAMs | 19: weights 3 x 256x128, line buffers 8 x 256x128, warp 8 x 256x64 | 11 `fakeram_256x128` and 8 `fakeram_256x64`, each clocked through its own gate and held inactive in test mode | sign-off macros (15 items) |
 | Coverage and mutants | sign-off's bars: 90% of lines and branches, 85% of mutants, 70% in control | top 99.7% and 99.0%, mutants 30/30 and 19/20 in control; tile 98.2% and 96.2%, mutants 30/30 and 17/20 from the top bench alone (release), 100%, 100% and 20/20 with the tile's own bench | sign-off coverage and mutants; `runs/tile_bench.rst` |
-| Hand-off | GDS, LEF, netlists, SPEF, power figures, model | `make views` into `build/handoff/`, with the power table, the model and its vectors; the package's timing, from its own files, within 1.0 ps of sign-off at SS and FF | `runs/handoff_timing.rst` |
+| Hand-off | GDS, LEF, netlists, SPEF, power figures, model | `make views` into `build/handoff/`, with the power table, the model and its vectors; the package's timing, from its own files, within 1.0 ps of sign-off at SS and FF in release 1.1 | `runs/handoff_timing.rst` |
 
 The worst paths of each level and mode are in `runs/worst_paths.rst`.
 
 ## Cells by kind
 
-The specification estimates about 265,000 cells placed. The routed design
-holds 303,700 cells without taps, because design repair adds 28,796
-buffers on long and heavily loaded nets, 20,108 of them in the top, and
-hold repair adds 19,982, 14,640 of them in the tiles. The table counts every
-routed cell but fill and decaps, from the final layouts of both levels
+The specification estimates about 265,000 cells placed. The placed design
+holds 262,578 cells without taps and the routed design 274,651, against
+303,700 in release 1.1. Design repair adds 12,578 buffers, 4,514 of them in
+the top, and hold repair 7,825, 5,120 of them in the tiles. The table counts
+every routed cell but fill and decaps, from the final layouts of both levels
 (`make top-mix`, which writes it to `build/checks/dnr_top/cell_kinds.md`).
+The 1.1 columns come from its release layouts.
 
-| Kind | 1.0 `dnr_top` | 1.1 `dnr_top` | `dnr_tile` | 1.0 whole design | 1.1 whole design |
-|---|---:|---:|---:|---:|---:|
-| Logic | 15,802 | 14,897 | 10,698 | 186,970 | 186,065 |
-| Flops | 9,033 | 9,033 | 2,709 | 52,377 | 52,377 |
-| Clock gates | 310 | 329 | 97 | 1,862 | 1,881 |
-| Clock tree | 1,052 | 1,181 | 236 | 4,828 | 4,957 |
-| Design repair | 19,782 | 20,108 | 543 | 28,470 | 28,796 |
-| Setup repair | 632 | 2,646 | 115 | 2,472 | 4,486 |
-| Hold repair | 5,632 | 5,342 | 915 | 20,272 | 19,982 |
-| Port buffers | 224 | 266 | 301 | 5,040 | 5,082 |
-| Tie cells | 55 | 74 | 0 | 55 | 74 |
-| **Cells without taps** | **52,522** | **53,876** | **15,614** | **302,346** | **303,700** |
-| Tap cells | 20,054 | 20,054 | 701 | 31,270 | 31,270 |
-| **All cells** | **72,576** | **73,930** | **16,315** | **333,616** | **334,970** |
+| Kind | 1.1 `dnr_top` | 1.2 `dnr_top` | 1.1 `dnr_tile` | 1.2 `dnr_tile` | 1.1 whole design | 1.2 whole design |
+|---|---:|---:|---:|---:|---:|---:|
+| Logic | 14,897 | 15,435 | 10,698 | 10,667 | 186,065 | 186,107 |
+| Flops | 9,033 | 9,033 | 2,709 | 2,709 | 52,377 | 52,377 |
+| Clock gates | 329 | 329 | 97 | 97 | 1,881 | 1,881 |
+| Clock tree | 1,181 | 1,050 | 236 | 236 | 4,957 | 4,826 |
+| Scan enable tree | 0 | 610 | 0 | 0 | 0 | 610 |
+| Design repair | 20,108 | 4,514 | 543 | 504 | 28,796 | 12,578 |
+| Setup repair | 2,646 | 387 | 115 | 178 | 4,486 | 3,235 |
+| Hold repair | 5,342 | 2,705 | 915 | 320 | 19,982 | 7,825 |
+| Port buffers | 266 | 322 | 301 | 301 | 5,082 | 5,138 |
+| Tie cells | 74 | 74 | 0 | 0 | 74 | 74 |
+| **Cells without taps** | **53,876** | **34,459** | **15,614** | **15,012** | **303,700** | **274,651** |
+| Tap cells | 20,054 | 20,054 | 701 | 701 | 31,270 | 31,270 |
+| **All cells** | **73,930** | **54,513** | **16,315** | **15,713** | **334,970** | **305,921** |
 
 The whole design is the top and sixteen tiles. Design repair holds the
-buffers that the router's repair names `rebuffer`, which placement's design
-repair makes nearly all of, with the `max_length` and `load_slew` buffers.
-Setup repair holds the `remap`, `split` and `clone` cells, and cells that it
-only resized stay logic.
+buffers that the layout tool's repairs name `rebuffer`, `max_length` and
+`load_slew`. Setup repair holds the `remap`, `split` and `clone` cells, and
+cells that it only resized stay logic. The scan enable tree is the top's own
+tree for `scan_en`.
 
 ## RTL freeze
 
@@ -146,7 +174,13 @@ clock gate in front of each SRAM, with its reason in the 1.0 power figures
   of the registers that drive each memory, so the pixel ring, whose
   write-data registers are clocked ahead of that mean, keeps 79 hold
   buffers (`runs/memory_clock.rst`).
-- At idle the tiles draw 9.4 of the 13.8 mW of standard-cell power.
+- At idle the tiles draw 9.4 of the 13.4 mW of standard-cell power.
+- Neither the flow nor sign-off analyses noise or crosstalk, and since
+  release 1.2 the top's layout no longer carries the layout tool's noise
+  cures on the nets into and over the tiles and memories.
+- The top's placement starts anew whenever the tile's views change, and its
+  timing moved by up to 16 ps of setup between such rebuilds in release
+  1.2's trials (`runs/release_1.2.rst`).
 - `test_mode` must be low in functional operation: while it is high, no
   memory is read or written (the interface specification, section Test
   mode).
@@ -180,8 +214,9 @@ committed files into `build/`.
 
 CI runs `.ci/run`, which installs the Python packages and calls `make
 check`, within the 30 minutes that it aims at: it took 22 minutes (1,315 s)
-on a clean clone of a1ec2bc with an empty HOME, and 25 minutes (1,497 s)
-at cff59cd beside a release build. The bench runs take about 55 s in all, above the 40 s
+on a clean clone of a1ec2bc with an empty HOME, 25 minutes (1,497 s)
+at cff59cd beside a release build, and 25 minutes (1,475 s) at 00d067e,
+also beside a release build. The bench runs take about 55 s in all, above the 40 s
 that the sign-off advises, because the reset and warp runs cover every reset
 phase and vector range that the specification fixes.
 
