@@ -350,17 +350,17 @@ Power
      - Share of full load
      - SRAMs, estimate (mW)
    * - full load (``workload``)
-     - 153.8
+     - 150.2
      - 100%
-     - 11.0
+     - 11.5
    * - idle (``idle``)
-     - 13.8
-     - 9.0%
+     - 13.4
+     - 8.9%
      - 2.4
    * - half rate (``halfrate``)
-     - 83.1
-     - 54.1%
-     - 6.6
+     - 81.2
+     - 54.0%
+     - 6.9
 
 The figures come from the testbench's activity on the final netlists and
 parasitics of both levels (``make power-figures``), and the package's

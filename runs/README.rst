@@ -462,7 +462,7 @@ this file give the causes and fixes.
    * - top without the layout tool's noise cures, scan enable tree, tiles balanced after routing (``release_1.2.rst``)
      - 7bbcc1b
      - top
-     - routed: 4,514 design-repair and 2,705 hold buffers, 34,459 cells without taps
+     - routed: 4,474 design-repair and 2,993 hold buffers, 34,772 cells without taps
      - +29.4
      - 0
      - +9.4

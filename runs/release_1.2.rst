@@ -143,7 +143,7 @@ Runs
      - 31 min
    * - ``make power-figures`` on the same layouts
      - 7bbcc1b
-     - 150.073 mW at full load, idle 8.9%, half rate 54.0%
+     - 150.073 mW at full load, idle 8.9%, half rate 54.0% (the clean clone of d9850cc: 150.245 mW)
      - 14 min
    * - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, first attempt
      - 00d067e
@@ -174,28 +174,28 @@ sign-off.
      - 1.2
    * - Routed cells without taps, whole design
      - 303,700
-     - 274,651
+     - 274,964
    * - Placed cells without taps, whole design (estimate about 265,000)
      - not recorded
      - 262,578
    * - Routed cells without taps, top
      - 53,876
-     - 34,459
+     - 34,772
    * - Routed cells without taps, tile
      - 15,614
      - 15,012
    * - Top: logic, clock tree, scan enable tree
      - 14,897, 1,181, none
-     - 15,435, 1,050, 610
+     - 15,298, 1,050, 610
    * - Top: design repair, placed and routed
      - 16,663, 20,108
-     - 4,421, 4,514
+     - 4,421, 4,474
    * - Top: setup repair, hold repair
      - 2,646, 5,342
-     - 387, 2,705
+     - 598, 2,993
    * - Top hold buffers on scan hops between clock gates' branches
      - 3,548
-     - 62
+     - 71
    * - Tile: design repair, setup repair, hold repair
      - 543, 115, 915
      - 504, 178, 320
@@ -204,25 +204,25 @@ sign-off.
      - 36, 141
    * - Hold buffers on the memories' inputs (``make memory-timing``)
      - 158
-     - 71
+     - 85
    * - Standard cells, full load (mW)
      - 153.8
-     - 150.1
+     - 150.2
    * - Standard cells, idle (mW, share of full load)
      - 13.8 (9.0%)
      - 13.4 (8.9%)
    * - Standard cells, half rate (mW, share of full load)
      - 83.1 (54.1%)
-     - 81.1 (54.0%)
+     - 81.2 (54.0%)
    * - Top and tiles at full load (mW)
      - 18.1, 135.7
-     - 14.6, 135.4
+     - 14.8, 135.4
    * - SRAMs, full load, idle, half rate (mW, estimate)
      - 11.0, 2.4, 6.6
      - 11.5, 2.4, 6.9
    * - Block, full load, idle, half rate (mW)
      - 164.7, 16.3, 89.8
-     - 161.5, 15.8, 88.0
+     - 161.7, 15.9, 88.1
    * - ``dnr_tile`` setup at SS, hold at FF (ps)
      - +23.9, +5.7
      - +26.8, +7.4
@@ -243,7 +243,7 @@ sign-off.
      - 2,349.6
    * - Routed utilization, tile and top
      - 67.6%, 61.6%
-     - 66.5%, 60.4%
+     - 66.5%, 60.5%
    * - Die and tile outline
      - unchanged
      - unchanged
@@ -258,17 +258,17 @@ Targets of this release
      - Measured
      - Result
    * - Routed cells without taps, whole design, at most 288,000
-     - 274,651 (262,578 placed, against the estimate of about 265,000)
+     - 274,964 (262,578 placed, against the estimate of about 265,000)
      - met
    * - Top design-repair buffers, at most 10,000
-     - 4,514 routed, 4,421 placed
+     - 4,474 routed, 4,421 placed
      - met
    * - Each tile's hold buffers, at most 400
      - 320
      - met
    * - Standard-cell power at TT at full load, at most 150.0 mW
-     - 150.1 mW (150.073)
-     - missed by 0.07 mW
+     - 150.2 mW (150.245)
+     - missed by 0.25 mW
    * - Idle at most 15%, half rate at most 60% of full load
      - 8.9%, 54.0%
      - met
@@ -285,14 +285,14 @@ Targets of this release
      - 98.8% gated, 18.8% SLVT, drop 0.39% in the tile and 0.48% at the top, against 1.5% each
      - met
    * - Outlines kept, utilization in the floorplan check's band
-     - tile 66.5% (68% +- 2), top 60.4% (62% +- 2), outlines unchanged
+     - tile 66.5% (68% +- 2), top 60.5% (62% +- 2), outlines unchanged
      - met
 
-Standard-cell power at full load is 150.1 mW against the bar of 150.0 mW.
+Standard-cell power at full load is 150.2 mW against the bar of 150.0 mW.
 Three changes were measured against it. Removing the hold buffers of the
 scan hops saved nothing, because those hops do not switch in functional
 operation (153.7 mW with the tile's and top's hold buffers cut). Removing
-the top's noise cures took the top from 18.7 to 14.6 mW (150.2 mW). A tile
+the top's noise cures took the top from 18.7 to 14.8 mW (150.2 mW in the clean clone's run of the candidate). A tile
 clock tree of smaller buffers (BUFx12f, BUFx6f and BUFx4f) took 272 clock
 buffers against 236, and the tiles' power rose by 2.3 mW on the same
 activity, so it was dropped. A recovery of power by slack in the tile
@@ -303,6 +303,12 @@ clock tree (about 21 mW), and none of it is a repair cell.
 Not checked
 -----------
 
+- The checkout's build of the candidate's flow, made stage by stage over
+  the session, gave a top of 34,459 cells and 150.073 mW, and the clean
+  clone of d9850cc, built from nothing, 34,772 cells and 150.245 mW with
+  the same placement. Every figure of the candidate here is the clean
+  clone's but where a run says otherwise. Which input made the two differ
+  after placement was not traced.
 - Noise and crosstalk: neither the flow nor sign-off analyses them, and the
   top's layout no longer carries the layout tool's noise cures.
 - The equivalence of the routed top netlist was not proved by the project's

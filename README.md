@@ -44,12 +44,12 @@ out most of its repair cells, at their causes (`runs/release_1.2.rst`, with the 
   hardened block, and the resets, against noise from their neighbours,
   which neither the specification nor sign-off asks for. With the cures off
   in the top's placement settings (`tools/README.rst`), the top's
-  design-repair buffers fell from 20,108 to 4,514. The scan enable gets a
+  design-repair buffers fell from 20,108 to 4,474. The scan enable gets a
   tree of its own by place (610 buffers in three levels).
 - Both levels stitched their chains by place before the clock tree, so
   their hops ran between clock gates' branches that the tree clocks apart.
   The clock tree stage now stitches each chain again by clock arrival, with
-  the same flops, ports and lengths, and the scan hops took 62 hold buffers
+  the same flops, ports and lengths, and the scan hops took 71 hold buffers
   in the top instead of 3,548 and 36 in each tile instead of 590.
 - The tile's chain outputs must now hold 30 ps past its mean clock arrival,
   and its chain and hub inputs are credited with 20 ps of hold, which the
@@ -64,7 +64,7 @@ out most of its repair cells, at their causes (`runs/release_1.2.rst`, with the 
   path of port registers that the routed tree clocks late SLVT cells, which
   keeps them within sign-off's bound of 34.7 ps.
 
-Standard-cell power at full load fell from 153.8 to 150.1 mW, 0.07 mW
+Standard-cell power at full load fell from 153.8 to 150.2 mW, 0.25 mW
 above the 150.0 mW that release 1.2 aims at. The tiles hold 90% of it, in
 their flops, logic and clock trees, and none of the changes tried on them
 gained (`runs/release_1.2.rst`, section Targets of this release).
@@ -86,7 +86,7 @@ The figures come from the clean-clone release run of the 1.2 candidate at
 d9850cc (`runs/release_1.2.rst`), and the signed-off figures of release 1.1
 are in `runs/release_1.1.rst`. Every target of the specification is met by
 the candidate. Of the targets of release 1.2, the top's setup (+17.9 ps
-against +20 ps) and the standard-cell power at full load (0.07 mW over) are
+against +20 ps) and the standard-cell power at full load (0.25 mW over) are
 missed, and the top's sign-off record still holds a stale power figure.
 
 | Target | Specification | Measured | Run |
@@ -99,20 +99,20 @@ missed, and the top's sign-off record still holds a stale power figure.
 | Port budgets | 312 ps in (pixel, hidden state), 278 ps in (motion vectors), 347 ps out, APB 5 ns each way | as given, from the mean clock arrival at the top's registers; port-register skew 24.4 ps at the top, 15.0 ps in the tile | sign-off sdc (21 items) and clocks |
 | Modes | functional, and scan shift at 100 MHz | both signed off: shift setup +6,878.4 ps (top), +7,754.2 ps (tile), hold as in functional mode; 20 chains shifted through the final netlists, 65,643 bits, 0 mismatches, no memory clocked or enabled | sign-off slack; scan-shift check |
 | Outline | rectangle, 2:1 | die 552.960 x 276.480 um; tile 49.302 x 77.760 um, within the die-area goals | sign-off goals; `doc/plan.rst` |
-| Utilization | tiles 68%, top 62% | tile 66.5%, top 60.4% (routed), outlines unchanged | floorplan check |
+| Utilization | tiles 68%, top 62% | tile 66.5%, top 60.5% (routed), outlines unchanged | floorplan check |
 | Channels | at most 10 um between tiles | 9.978 um across, 9.984 um between rows | floorplan check |
 | Keep-out | 45 x 45 um, off centre in the tile field, where the die runs hottest | 45.000 x 45.000 um at (315.738, 106.110) um, row 2, column 3 of the field; 97.6% of the hottest tile slot's power density in release 1.1 (rank 4 of 17) | floorplan check; `make power-map` |
 | Edges | input streams west, outputs east, APB north; release 1.1: each interface one group in bit order | as specified, no pin on the south edge; APB port in 8.64 um of the north edge, every bus in bit order | floorplan check (pin sides, pin order); `doc/integration.rst` |
 | Routing layers | tiles M1 to M6, top to M7 | tile to M6, top to M7 | sign-off routing |
 | Static IR drop | 3% a rail, 3 mW per active SRAM | tile 0.39%, top 0.48%, against 1.5% each | sign-off ir |
-| SLVT | at most 28% of cells | tile 19.7%, top 12.7%, 18.8% in all | cell-mix check |
-| Power | idle at most 15%, half rate at most 60% of full load, standard cells at TT; release 1.2: full load at most 150.0 mW | 150.1 mW full load (150.073; 153.8 in 1.1), missed by 0.07 mW; idle 13.4 mW (8.9%), half rate 81.1 mW (54.0%) | `make power-figures` |
-| SRAM power | release 1.1: at most 7.6 mW at idle, a tenth of 1.0's 76.1 mW | idle 2.4 mW, half rate 6.9 mW, full load 11.5 mW, estimates from typical-only views (1.0: 76.1, 76.2, 76.4); with the standard cells 15.8, 88.0 and 161.5 mW | `make power-figures`; `runs/memory_power.rst` |
-| Memory hold buffers | release 1.1: on the memories' inputs at most a quarter of 1.0's | 71 against 912 (8%); 2,705 hold buffers in the top | `make memory-timing` on each layout; `runs/memory_clock.rst` |
+| SLVT | at most 28% of cells | tile 19.7%, top 17.6%, 19.4% in all | cell-mix check |
+| Power | idle at most 15%, half rate at most 60% of full load, standard cells at TT; release 1.2: full load at most 150.0 mW | 150.2 mW full load (150.245; 153.8 in 1.1), missed by 0.25 mW; idle 13.4 mW (8.9%), half rate 81.2 mW (54.0%) | `make power-figures` |
+| SRAM power | release 1.1: at most 7.6 mW at idle, a tenth of 1.0's 76.1 mW | idle 2.4 mW, half rate 6.9 mW, full load 11.5 mW, estimates from typical-only views (1.0: 76.1, 76.2, 76.4); with the standard cells 15.9, 88.1 and 161.7 mW | `make power-figures`; `runs/memory_power.rst` |
+| Memory hold buffers | release 1.1: on the memories' inputs at most a quarter of 1.0's | 85 against 912 (9%); 2,993 hold buffers in the top | `make memory-timing` on each layout; `runs/memory_clock.rst` |
 | Clock gating | at least 95% of flops | tile 99.0%, top 98.0%, 98.8% in all; each SRAM behind a clock gate of its own | cell-mix check |
 | Throughput | one pixel every 40 cycles | 39.69 cycles a pixel (5,080 cycles a 128-column row) | sign-off bench, `workload` |
 | Reduced-strip runs | idle and half rate on one reduced strip, each under 50,000 cycles | idle 11,057 cycles, half rate 29,132 cycles | sign-off bench |
-| Cells | about 14,500 a tile, 33,000 in the top, 265,000 placed; release 1.2: at most 288,000 routed, the top's design repair at most 10,000, each tile's hold buffers at most 400 | tile 13,687 synthesized, 14,490 placed and 15,012 routed; top 25,668 synthesized, 30,738 placed and 34,459 routed; 262,578 placed and 274,651 routed in all, by kind below; the top's design repair 4,514, each tile's hold buffers 320 | sign-off size; cell-mix check |
+| Cells | about 14,500 a tile, 33,000 in the top, 265,000 placed; release 1.2: at most 288,000 routed, the top's design repair at most 10,000, each tile's hold buffers at most 400 | tile 13,687 synthesized, 14,490 placed and 15,012 routed; top 25,668 synthesized, 30,738 placed and 34,772 routed; 262,578 placed and 274,964 routed in all, by kind below; the top's design repair 4,474, each tile's hold buffers 320 | sign-off size; cell-mix check |
 | MAC lanes | 16 planned, 8 to 16 | 16 (`LANES`) | `runs/trial_synthesis.rst` |
 | SRAMs | 19: weights 3 x 256x128, line buffers 8 x 256x128, warp 8 x 256x64 | 11 `fakeram_256x128` and 8 `fakeram_256x64`, each clocked through its own gate and held inactive in test mode | sign-off macros (15 items) |
 | Coverage and mutants | sign-off's bars: 90% of lines and branches, 85% of mutants, 70% in control | top 99.7% and 99.0%, mutants 30/30 and 19/20 in control; tile 98.2% and 96.2%, mutants 30/30 and 17/20 from the top bench alone (release), 100%, 100% and 20/20 with the tile's own bench | sign-off coverage and mutants; `runs/tile_bench.rst` |
@@ -123,28 +123,28 @@ The worst paths of each level and mode are in `runs/worst_paths.rst`.
 ## Cells by kind
 
 The specification estimates about 265,000 cells placed. The placed design
-holds 262,578 cells without taps and the routed design 274,651, against
-303,700 in release 1.1. Design repair adds 12,578 buffers, 4,514 of them in
-the top, and hold repair 7,825, 5,120 of them in the tiles. The table counts
+holds 262,578 cells without taps and the routed design 274,964, against
+303,700 in release 1.1. Design repair adds 12,538 buffers, 4,474 of them in
+the top, and hold repair 8,113, 5,120 of them in the tiles. The table counts
 every routed cell but fill and decaps, from the final layouts of both levels
 (`make top-mix`, which writes it to `build/checks/dnr_top/cell_kinds.md`).
 The 1.1 columns come from its release layouts.
 
 | Kind | 1.1 `dnr_top` | 1.2 `dnr_top` | 1.1 `dnr_tile` | 1.2 `dnr_tile` | 1.1 whole design | 1.2 whole design |
 |---|---:|---:|---:|---:|---:|---:|
-| Logic | 14,897 | 15,435 | 10,698 | 10,667 | 186,065 | 186,107 |
+| Logic | 14,897 | 15,298 | 10,698 | 10,667 | 186,065 | 185,970 |
 | Flops | 9,033 | 9,033 | 2,709 | 2,709 | 52,377 | 52,377 |
 | Clock gates | 329 | 329 | 97 | 97 | 1,881 | 1,881 |
 | Clock tree | 1,181 | 1,050 | 236 | 236 | 4,957 | 4,826 |
 | Scan enable tree | 0 | 610 | 0 | 0 | 0 | 610 |
-| Design repair | 20,108 | 4,514 | 543 | 504 | 28,796 | 12,578 |
-| Setup repair | 2,646 | 387 | 115 | 178 | 4,486 | 3,235 |
-| Hold repair | 5,342 | 2,705 | 915 | 320 | 19,982 | 7,825 |
-| Port buffers | 266 | 322 | 301 | 301 | 5,082 | 5,138 |
+| Design repair | 20,108 | 4,474 | 543 | 504 | 28,796 | 12,538 |
+| Setup repair | 2,646 | 598 | 115 | 178 | 4,486 | 3,446 |
+| Hold repair | 5,342 | 2,993 | 915 | 320 | 19,982 | 8,113 |
+| Port buffers | 266 | 313 | 301 | 301 | 5,082 | 5,129 |
 | Tie cells | 74 | 74 | 0 | 0 | 74 | 74 |
-| **Cells without taps** | **53,876** | **34,459** | **15,614** | **15,012** | **303,700** | **274,651** |
+| **Cells without taps** | **53,876** | **34,772** | **15,614** | **15,012** | **303,700** | **274,964** |
 | Tap cells | 20,054 | 20,054 | 701 | 701 | 31,270 | 31,270 |
-| **All cells** | **73,930** | **54,513** | **16,315** | **15,713** | **334,970** | **305,921** |
+| **All cells** | **73,930** | **54,826** | **16,315** | **15,713** | **334,970** | **306,234** |
 
 The whole design is the top and sixteen tiles. Design repair holds the
 buffers that the layout tool's repairs name `rebuffer`, `max_length` and
