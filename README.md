@@ -101,7 +101,7 @@ missed, and the top's sign-off record still holds a stale power figure.
 | Outline | rectangle, 2:1 | die 552.960 x 276.480 um; tile 49.302 x 77.760 um, within the die-area goals | sign-off goals; `doc/plan.rst` |
 | Utilization | tiles 68%, top 62% | tile 66.5%, top 60.5% (routed), outlines unchanged | floorplan check |
 | Channels | at most 10 um between tiles | 9.978 um across, 9.984 um between rows | floorplan check |
-| Keep-out | 45 x 45 um, off centre in the tile field, where the die runs hottest | 45.000 x 45.000 um at (315.738, 106.110) um, row 2, column 3 of the field; 97.6% of the hottest tile slot's power density in release 1.1 (rank 4 of 17) | floorplan check; `make power-map` |
+| Keep-out | 45 x 45 um, off centre in the tile field, where the die runs hottest | 45.000 x 45.000 um at (315.738, 106.110) um, row 2, column 3 of the field; 96.0% of the hottest tile slot's power density (rank 4 of 17) | floorplan check; `make power-map` |
 | Edges | input streams west, outputs east, APB north; release 1.1: each interface one group in bit order | as specified, no pin on the south edge; APB port in 8.64 um of the north edge, every bus in bit order | floorplan check (pin sides, pin order); `doc/integration.rst` |
 | Routing layers | tiles M1 to M6, top to M7 | tile to M6, top to M7 | sign-off routing |
 | Static IR drop | 3% a rail, 3 mW per active SRAM | tile 0.39%, top 0.48%, against 1.5% each | sign-off ir |
