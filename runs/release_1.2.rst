@@ -151,8 +151,8 @@ Runs
      - 55 min
    * - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone (``dnr_tile_release.txt``, ``dnr_top_release.txt``)
      - d9850cc
-     - tile SIGNOFF PASS with the release bars (27 passed); top SIGNOFF FAIL on the record alone (28 passed), which held 79.8 mW of power from a record run that lacked the tile's results, against 192.5 mW; top setup +17.9 ps, hold +7.3 ps; flat timing +17.9 ps and +7.3 ps, within 0.1 ps of the levels
-     - over 70 min
+     - tile SIGNOFF PASS with the release bars (27 passed); top SIGNOFF FAIL on the record alone (28 passed), which held 79.8 mW of power from a record run that lacked the tile's results, against 192.5 mW; top setup +17.9 ps, hold +7.3 ps; flat timing +17.9 ps and +7.3 ps, within 0.1 ps of the levels; power, scan shift, reset, cell mix, power map and floorplan checks passed; the package timed 14 of 16 slacks within 13.9 ps of sign-off (tile shift setup at SS -18.7 ps and top setup at FF -20.6 ps apart); the joint-inputs case of the flat compare passed where it must fail; the target failed (``release_1.2_candidate.txt``)
+     - 81 min
    * - ``.ci/run`` on a clean clone with an empty HOME
      - 00d067e
      - checks 33 passed, 0 failed, in 1,475 s, beside the clean clone's release run
@@ -309,6 +309,16 @@ Not checked
   the same placement. Every figure of the candidate here is the clean
   clone's but where a run says otherwise. Which input made the two differ
   after placement was not traced.
+- The package's timing of the candidate differs from sign-off by up to
+  20.6 ps on two slacks of over 100 ps (in 1.1, all 16 within 1.0 ps). The
+  cause was not traced.
+- The flat compare's joint-inputs case, which must fail, passed on the
+  candidate: counting the inputs of a gate together moved the flat setup
+  by only 1.8 ps, under the tolerance of 3.0 ps. The case rests on the
+  design's paths and is left as a listed miss.
+- The top's sign-off record was renewed afterwards with ``signoff run
+  signoff/dnr_top.toml --record --only power`` after a whole tile run in the
+  checkout (192.377 mW); no whole run has read it since.
 - Noise and crosstalk: neither the flow nor sign-off analyses them, and the
   top's layout no longer carries the layout tool's noise cures.
 - The equivalence of the routed top netlist was not proved by the project's

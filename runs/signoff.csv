@@ -31,7 +31,7 @@ dnr_top,exceptions,16
 dnr_top,hold_slack_ns,0.009364
 dnr_top,max_delays_ns,10.694
 dnr_top,period_ns,0.694
-dnr_top,power_mw,79.7855
+dnr_top,power_mw,192.377
 dnr_top,setup_slack_ns,0.030035
 dnr_top,synth_cells,25668
 dnr_top,timed_endpoints,43619

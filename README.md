@@ -116,7 +116,7 @@ missed, and the top's sign-off record still holds a stale power figure.
 | MAC lanes | 16 planned, 8 to 16 | 16 (`LANES`) | `runs/trial_synthesis.rst` |
 | SRAMs | 19: weights 3 x 256x128, line buffers 8 x 256x128, warp 8 x 256x64 | 11 `fakeram_256x128` and 8 `fakeram_256x64`, each clocked through its own gate and held inactive in test mode | sign-off macros (15 items) |
 | Coverage and mutants | sign-off's bars: 90% of lines and branches, 85% of mutants, 70% in control | top 99.7% and 99.0%, mutants 30/30 and 19/20 in control; tile 98.2% and 96.2%, mutants 30/30 and 17/20 from the top bench alone (release), 100%, 100% and 20/20 with the tile's own bench | sign-off coverage and mutants; `runs/tile_bench.rst` |
-| Hand-off | GDS, LEF, netlists, SPEF, power figures, model | `make views` into `build/handoff/`, with the power table, the model and its vectors; the package's timing, from its own files, within 1.0 ps of sign-off at SS and FF in release 1.1 | `runs/handoff_timing.rst` |
+| Hand-off | GDS, LEF, netlists, SPEF, power figures, model | `make views` into `build/handoff/`, with the power table, the model and its vectors; the package's timing, from its own files, within 1.0 ps of sign-off at SS and FF in release 1.1; for the candidate 14 of 16 slacks within 13.9 ps, and two slacks of over 100 ps up to 20.6 ps apart | `runs/handoff_timing.rst` |
 
 The worst paths of each level and mode are in `runs/worst_paths.rst`.
 
