@@ -77,6 +77,11 @@ whole run reads 192.5 mW. The top's setup at SS is +17.9 ps there, at the
 pixel input's data registers, which the ECO's faster clock path brought
 earlier while their input paths kept four or five hold buffers, under the
 +20 ps that release 1.2 aims at. Flat timing gives +17.9 ps and +7.3 ps.
+The run also found the package's timing up to 20.6 ps from sign-off on two
+slacks of over 100 ps, and the flat compare's joint-inputs case passing
+where it must fail (`runs/release_1.2.rst`, section Not checked). The
+top's record has since been renewed (192.4 mW), but no whole run has read
+it.
 
 ## Targets and results
 
