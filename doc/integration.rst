@@ -132,43 +132,42 @@ between early and late, from the package's own timing run
    * - ``dnr_top``
      - ``clk``
      - 8,784 registers of the top
-     - 484.5 (61.3)
-     - 365.8 (44.9)
-     - 299.8 (42.6)
+     - 466.9 (88.4)
+     - 355.1 (68.0)
+     - 292.9 (59.6)
    * - ``dnr_top``
      - ``clk``
      - 16 tile clock pins
-     - 286.9 (26.6)
-     - 226.2 (25.6)
-     - 191.1 (24.7)
+     - 244.3 (23.7)
+     - 193.4 (22.8)
+     - 164.4 (22.4)
    * - ``dnr_top``
      - ``clk``
      - 19 SRAM clock pins, behind their clock gates
-     - 429.7 (29.6)
-     - 323.9 (22.3)
-     - 265.2 (18.1)
+     - 405.8 (78.2)
+     - 307.4 (59.4)
+     - 252.1 (49.6)
    * - ``dnr_top``
      - ``pclk``
      - 249 registers
-     - 187.2 (6.8)
-     - 139.5 (7.6)
-     - 112.9 (10.4)
+     - 192.2 (13.0)
+     - 145.0 (7.5)
+     - 118.8 (10.4)
    * - ``dnr_tile``
      - ``clk``
      - 2,709 registers of one tile
-     - 228.8 (23.6)
-     - 158.7 (17.5)
-     - 119.7 (14.5)
+     - 231.2 (23.4)
+     - 160.4 (17.4)
+     - 121.0 (14.4)
 
 Each tile has its own tree, and the top's tree reaches every tile's clock pin
-early by that tree's insertion. At SS the tiles' pins see the clock at 286.9 ps
-and their registers at about 516 ps, 31 ps after the mean of the top's own
+early by that tree's insertion. At SS the tiles' pins see the clock at 244.3 ps
+and their registers at about 476 ps, 9 ps after the mean of the top's own
 registers. Each SRAM is clocked through its own clock gate, which takes its
 clock from the top's register tree at the point that places the SRAM's clock
-pin ahead of the registers that drive it (37 to 60 ps at SS on the flow's
-extraction), so the SRAMs' pins see the clock 55 ps before the registers'
-mean at SS. The skew figures span the earliest to the latest sink of each
-group.
+pin ahead of the registers that drive it, so the SRAMs' pins see the clock
+61 ps before the registers' mean at SS. The skew figures span the earliest
+to the latest sink of each group.
 
 Port budgets
 ------------
@@ -176,9 +175,9 @@ Port budgets
 The budgets below are the specification's. They count from the mean clock
 arrival at the block's registers, so your launching and capturing registers
 are assumed to see the clock when the block's registers do. Balance your tree
-so that the block's ``clk`` pin is reached 484.4 ps (SS), 365.7 ps (TT) and
-299.7 ps (FF) ahead of the registers that talk to the block, and ``pclk``
-187.2, 139.5 and 112.9 ps ahead. Every input is driven by ``BUFx4_ASAP7_75t_R``
+so that the block's ``clk`` pin is reached 466.9 ps (SS), 355.1 ps (TT) and
+292.9 ps (FF) ahead of the registers that talk to the block, and ``pclk``
+192.2, 145.0 and 118.8 ps ahead. Every input is driven by ``BUFx4_ASAP7_75t_R``
 and every output carries 10 fF. The minimum delay of every budget is 0.
 
 .. list-table::
