@@ -512,7 +512,7 @@ this file give the causes and fixes.
    * - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone (``release_1.2.rst``)
      - d9850cc
      - tile and top
-     - tile PASS; top FAIL on the record alone, whose power figure was written without the tile's results
+     - tile PASS; top FAIL on the record alone, whose power figure was written without the tile's results; package timing 14 of 16 within 13.9 ps; the joint-inputs case passed where it must fail
      - +26.8 / +17.9
      - 0
      - +7.4 / +7.3
