@@ -220,8 +220,8 @@ committed files into `build/`.
 CI runs `.ci/run`, which installs the Python packages and calls `make
 check`, within the 30 minutes that it aims at: it took 22 minutes (1,315 s)
 on a clean clone of a1ec2bc with an empty HOME, 25 minutes (1,497 s)
-at cff59cd beside a release build, and 25 minutes (1,475 s) at 00d067e,
-also beside a release build. The bench runs take about 55 s in all, above the 40 s
+at cff59cd beside a release build, 25 minutes (1,475 s) at 00d067e and
+23 minutes (1,409 s) at ab8e53c, both beside a release build. The bench runs take about 55 s in all, above the 40 s
 that the sign-off advises, because the reset and warp runs cover every reset
 phase and vector range that the specification fixes.
 
