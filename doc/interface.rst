@@ -128,7 +128,10 @@ Every stream follows AXI4-Stream: a transfer happens on a rising ``clk`` edge
 at which ``tvalid`` and ``tready`` are both high. The block never withdraws
 ``tvalid`` or changes ``tdata``, ``tlast`` or ``tuser`` of an output before the
 transfer happens. The senders must not make one input stream wait on another,
-because the block takes the hidden state up to seven rows ahead of the pixels.
+because the block takes the hidden state up to ten rows ahead of the pixels.
+The receivers must not make one output stream wait on the other either,
+because the block offers ``m_pix`` and ``m_hid`` at most seven transfers
+apart.
 
 Strips
 ------
@@ -136,12 +139,17 @@ Strips
 A frame of 1,024 columns is cut into strips of 128 columns that overlap by 8.
 Strip k starts at frame column 120k for k = 0 to 7. The ninth strip starts at
 column 960 and is 64 columns wide. The receiver keeps columns 4 to 123 of a
-full strip (0 to 123 of the first), and columns 4 to 63 of the ninth.
+full strip (0 to 123 of the first), and columns 4 to 63 of the ninth. The
+warp clamps at the strip's edge, so where the motion has a horizontal
+component, up to seven kept columns on each side of a seam differ from the
+network run on the whole frame, and the difference carries into later frames
+through the hidden state.
 
 The block sees only the strip. Its width W (128 or 64) and height H (1 to
 1,024 rows) come from the ``STRIP`` register, captured when the first transfer
-of a strip is accepted. Every stream carries the strip in raster order, row by
-row and left to right within a row:
+of a strip is accepted. A write of ``STRIP`` applies to every strip whose
+first transfer is accepted after the write has completed. Every stream
+carries the strip in raster order, row by row and left to right within a row:
 
 .. list-table::
    :header-rows: 1
@@ -319,23 +327,25 @@ Throughput
 With every input available and every output ready, the block emits a row of
 128 pixels at most every 5,120 cycles (40 a pixel) in steady state. A
 64-column strip takes at most 2,720 cycles a row, because the waits at the
-six layer changes of a row do not shrink with the width. A strip of H rows takes
-about (H + 4) row periods, because the last four rows of each layer flush
-after the last input row.
+six layer changes of a row do not shrink with the width. A strip of H rows
+takes about (H + 0.3) row periods.
 
 Load mode
 ---------
 
 Weights and parameters are written through ``s_pix``. Setting ``CTRL.LOAD``
 requests load mode. The core enters it when it is armed and no strip is in
-flight, resets
-its word address to 0, and sets ``STATUS.LOADING``. Each group of four
-``s_pix`` transfers then forms one word, the first transfer giving bits 31:0
-and the fourth bits 127:96, and the word is written at the next address.
-``tuser`` and ``tlast`` are ignored, and words past address 767 are dropped.
-``LOAD_COUNT`` gives the number of words written. Clearing ``CTRL.LOAD`` ends
-load mode; one to three transfers of an unfinished word are discarded. While
-the core is in load mode, ``s_hid_tready`` and ``s_mv_tready`` are low.
+flight, resets its word address to 0, and sets ``STATUS.LOADING``. With the
+core armed and no strip in flight, load mode has begun when the write that
+sets ``CTRL.LOAD`` completes, and has ended when the write that clears it
+completes. Each group of four ``s_pix`` transfers then forms one word, the
+first transfer giving bits 31:0 and the fourth bits 127:96, and the word is
+written at the next address. ``tuser`` and ``tlast`` are ignored, and words
+past address 767 are dropped. ``LOAD_COUNT`` gives the number of words
+written. On entry into load mode, ``LOAD_COUNT`` returns to 0, except after a
+core reset (see Resets). Clearing ``CTRL.LOAD`` ends load mode; one to three
+transfers of an unfinished word are discarded. While the core is in load
+mode, ``s_hid_tready`` and ``s_mv_tready`` are low.
 
 ``LOAD_COUNT`` is copied to the APB side by a handshake, so during a load it
 trails the words written by a few ``pclk`` cycles. The Resets section
@@ -379,7 +389,8 @@ register.
      - ``CMD``
      - WO, reads 0
      -
-     - bit 0 ``START``: writing 1 arms the input streams
+     - bit 0 ``START``: writing 1 arms the input streams until the next core
+       reset
    * - 0x00C
      - ``STATUS``
      - RO
@@ -400,7 +411,10 @@ register.
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - bit 0 ``DONE`` (a strip completed), bit 1 ``FRAMING`` (``tuser`` or ``tlast`` out of place)
+     - bit 0 ``DONE`` (a strip completed), bit 1 ``FRAMING`` (``tuser`` or
+       ``tlast`` out of place). ``DONE`` is set within five ``pclk`` cycles
+       after the strip's last output transfer, and ``FRAMING`` before the
+       ``DONE`` of the strip that carried the faulty transfer.
    * - 0x01C
      - ``IRQ_ENABLE``
      - RW
@@ -410,19 +424,22 @@ register.
      - ``WADDR``
      - RW
      - 0
-     - bits 9:0 word address for read-back (0 to 767); a write starts the read-back
+     - bits 9:0 word address for read-back (0 to 767); a write starts the
+       read-back. A write while a read-back is pending replaces it.
    * - 0x024 to 0x030
      - ``WDATA0`` to ``WDATA3``
      - RO
      - 0
      - bits 31:0 to 127:96 of the word read back
 
-A write of ``HEIGHT`` outside 1 to 1,024, or of ``WADDR`` above 767, completes
-with ``apb_pslverr`` and changes nothing. A read-back is served in a cycle in
-which the weight memory is otherwise idle, so it may wait for a layer change
-while a strip runs; the word returned is the one stored at that cycle. An
-``IRQ_STATUS`` bit that the core sets in the same cycle as software clears it
-stays set.
+A write to a read-only register completes without error and changes nothing.
+Bits outside the fields read 0, and writes to them are ignored. A write of
+``HEIGHT`` outside 1 to 1,024, or of ``WADDR`` above 767, completes with
+``apb_pslverr`` and changes nothing. A read-back is served in a cycle in
+which the weight memory is otherwise idle, so it may wait up to one row
+period for a layer change while a strip runs. The word returned is the one
+stored at that cycle. An ``IRQ_STATUS`` bit that the core sets in the same
+cycle as software clears it stays set.
 
 Resets
 ------
@@ -430,7 +447,9 @@ Resets
 ``rst_n`` and ``presetn`` are asynchronous inputs, each active low and
 synchronized to its own clock on assertion and on release, so a reset acts
 two to three cycles of its clock after the edge. The clocks must run during
-a reset.
+a reset. Hold ``rst_n`` or ``presetn`` low for at least four ``pclk`` cycles.
+``pclk`` may stop while ``clk`` runs, but stop ``clk`` only together with
+``pclk``.
 
 .. list-table::
    :header-rows: 1
@@ -445,9 +464,12 @@ a reset.
        fourth. (A fall that meets the first edge's setup window can add one
        cycle.) The pipeline empties, the strip in flight is lost, ``ARMED`` and
        ``LOADING`` clear, and the contents of the weight memory and every APB
-       register are kept. A read-back that is pending is served after the
-       reset, and ``WDATA0`` to ``WDATA3`` then hold the word stored at the
-       address in ``WADDR``.
+       register are kept. A strip whose last output transfer is accepted at
+       the first, second or third rising ``clk`` edge after ``rst_n`` falls is
+       lost too. Its ``DONE`` may not be set, nor ``FRAMING`` for a transfer
+       accepted at those edges. A read-back that is pending is served after
+       the reset, and ``WDATA0`` to ``WDATA3`` then hold the word stored at
+       the address in ``WADDR``.
    * - ``presetn`` alone
      - The APB registers return to their reset values. Clearing ``LOAD`` ends
        load mode. A strip in flight keeps the height and width that it
@@ -469,8 +491,9 @@ A core reset also stops the copy of ``LOAD_COUNT`` to the APB side.
 the words written by those written in the last 10 ``pclk`` cycles before
 ``rst_n`` fell (36 words at one transfer a cycle). It keeps that value after
 the core has entered load mode again, until the new load has written its first
-word, and an APB reset clears it to 0. To learn which words the reset let
-through, read them back, or load again from word 0.
+word. An APB reset clears it to 0, and a copy under way as ``presetn`` falls
+may still land afterwards. To learn which words the reset let through, read
+them back, or load again from word 0.
 
 After a core reset the input streams stay closed (every input ``tready`` low)
 until software writes ``CMD.START``. Software first restarts all three senders
@@ -479,8 +502,9 @@ at the same strip, so that their first transfers carry ``tuser``.
 An APB access to core state (``CMD``, a write of ``CTRL.LOAD``, ``WADDR`` and
 ``WDATA0`` to ``WDATA3``) completes with ``apb_pslverr`` while the core is in
 reset. The APB side learns of a core reset three ``pclk`` cycles after the
-core does, so an access that completes within three ``pclk`` cycles after a
-``rst_n`` edge may end either way. Outside that window the outcome is fixed.
+core does, so an access that completes within three ``pclk`` cycles after the
+core enters or leaves its reset, at the third rising ``clk`` edge after the
+``rst_n`` edge, may end either way. Outside that window the outcome is fixed.
 
 The APB side leaves its reset at the third rising ``pclk`` edge after
 ``presetn`` rises. An access that is under way before then is not lost: it
