@@ -8,3 +8,11 @@ gate_netlist = $(call logged,$(3),\
 # with the kit's cell models. Their specify blocks give only zero delays and
 # timing checks, which a functional run without delays must not apply.
 simulate_gates = poppy sim -nospecify --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2) --seed $(3)
+
+# bench_build(folder, top): two-state testbench of folder/files.f, compiled
+# into folder/obj/bench
+bench_build = poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(2) \
+	-j $(THREADS) -Mdir $(1)/obj -o bench -f $(1)/files.f
+
+# bench_run(folder): the compiled testbench
+bench_run = $(1)/obj/bench
