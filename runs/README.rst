@@ -519,3 +519,13 @@ this file give the causes and fixes.
      - 0
      - 0
      - 2,350 / 6,060
+   * - strip and frame cycles from the phase schedule, against the RTL (``throughput.rst``)
+     - f156e7a, with ``tests/throughput_tb.sv`` and the scripts of this record
+     - top (RTL)
+     - schedule and RTL simulation: a 1,024 x 1,024 frame in 44,337,848 cycles against the detector's 41,943,040, throughput missed; every output row of the RTL at the schedule's cycle
+     -
+     -
+     -
+     -
+     -
+     -

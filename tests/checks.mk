@@ -87,3 +87,16 @@ power-map-case-east:
 	@awk '$$5 ~ /^g_tile\\\[[4-7]\\\]/ { $$4 = 3 * $$4 } { print }' $(POWER)/workload_cells.rpt \
 		> $(POWER)/case_east.rpt
 	@$(call power_map,$(POWER)/case_east.rpt)
+
+# strip and frame cycles from the phase schedule, and the RTL's against them
+THROUGHPUT_RUNS := short narrow
+
+.PHONY: frame-cycles throughput
+frame-cycles:
+	@python3 model/frame_cycles.py
+
+throughput:
+	@python3 scripts/throughput.py --source $(sort $(RTL_dnr_top) $(RTL_dnr_tile)) --model $(SRAM_MODELS) \
+		--out $(CHECKS)/throughput --runs $(THROUGHPUT_RUNS) \
+		--build "$(call bench_build,$(CHECKS)/throughput,throughput_tb)" \
+		--simulate "$(call bench_run,$(CHECKS)/throughput)"

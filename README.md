@@ -90,7 +90,8 @@ Every target of the specification, and the targets of releases 1.1 and
 The figures come from the clean-clone release run of the 1.2 candidate at
 d9850cc (`runs/release_1.2.rst`), and the signed-off figures of release 1.1
 are in `runs/release_1.1.rst`. Every target of the specification is met by
-the candidate. Of the targets of release 1.2, the top's setup (+17.9 ps
+the candidate but the throughput, which the 128-column strips meet and a
+whole frame misses. Of the targets of release 1.2, the top's setup (+17.9 ps
 against +20 ps) and the standard-cell power at full load (0.25 mW over) are
 missed, and the top's sign-off record still holds a stale power figure.
 
@@ -115,7 +116,7 @@ missed, and the top's sign-off record still holds a stale power figure.
 | SRAM power | release 1.1: at most 7.6 mW at idle, a tenth of 1.0's 76.1 mW | idle 2.4 mW, half rate 6.9 mW, full load 11.5 mW, estimates from typical-only views (1.0: 76.1, 76.2, 76.4); with the standard cells 15.9, 88.1 and 161.7 mW | `make power-figures`; `runs/memory_power.rst` |
 | Memory hold buffers | release 1.1: on the memories' inputs at most a quarter of 1.0's | 85 against 912 (9%); 2,993 hold buffers in the top | `make memory-timing` on each layout; `runs/memory_clock.rst` |
 | Clock gating | at least 95% of flops | tile 99.0%, top 98.0%, 98.8% in all; each SRAM behind a clock gate of its own | cell-mix check |
-| Throughput | one pixel every 40 cycles | 39.69 cycles a pixel (5,080 cycles a 128-column row) | sign-off bench, `workload` |
+| Throughput | one pixel every 40 cycles | missed over a frame: 44,337,848 cycles a 1,024 x 1,024 frame against the detector's 41,943,040, 42.28 cycles a frame pixel (5.7% over); 64-column strip 2,648 cycles a row (41.38 a pixel); 128-column strips 5,080 (39.69 a pixel) | `make frame-cycles`; `make throughput` (RTL, every row); sign-off bench, `workload`; `runs/throughput.rst` |
 | Reduced-strip runs | idle and half rate on one reduced strip, each under 50,000 cycles | idle 11,057 cycles, half rate 29,132 cycles | sign-off bench |
 | Cells | about 14,500 a tile, 33,000 in the top, 265,000 placed; release 1.2: at most 288,000 routed, the top's design repair at most 10,000, each tile's hold buffers at most 400 | tile 13,687 synthesized, 14,490 placed and 15,012 routed; top 25,668 synthesized, 30,738 placed and 34,772 routed; 262,578 placed and 274,964 routed in all, by kind below; the top's design repair 4,474, each tile's hold buffers 320 | sign-off size; cell-mix check |
 | MAC lanes | 16 planned, 8 to 16 | 16 (`LANES`) | `runs/trial_synthesis.rst` |
@@ -170,6 +171,14 @@ clock gate in front of each SRAM, with its reason in the 1.0 power figures
 
 ## Known limits
 
+- One pixel every 40 cycles is missed over a whole frame. A 1,024 x 1,024
+  frame takes 44,337,848 cycles against the detector's 41,943,040 (30.8 ms
+  against 29.1 ms), 42.28 cycles a frame pixel, and the 64-column strip
+  takes 41.38 cycles a pixel. The 8-column overlap of the strips adds 6.25%
+  to the pixels, and the 216 cycles that a row waits at its six layer
+  changes do not shrink with the width, so they weigh twice as much a pixel
+  in the 64-column strip. Even with no wait, the tiles need 38 cycles a
+  strip pixel, 40.38 a frame pixel (`runs/throughput.rst`).
 - The keep-out is judged against the field's slots (`runs/freeze.rst`).
   The die's hottest 50 um window, at (222, 132) um, lies in tile 10 at the
   field's west end, in row 2 like the keep-out.
