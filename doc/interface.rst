@@ -432,8 +432,9 @@ register.
      - 0
      - bits 31:0 to 127:96 of the word read back
 
-A write to a read-only register completes without error and changes nothing.
-Bits outside the fields read 0, and writes to them are ignored. A write of
+A write to a read-only register changes nothing and completes without error,
+but for ``WDATA0`` to ``WDATA3`` during a core reset (see Resets). Bits
+outside the fields read 0, and writes to them are ignored. A write of
 ``HEIGHT`` outside 1 to 1,024, or of ``WADDR`` above 767, completes with
 ``apb_pslverr`` and changes nothing. A read-back is served in a cycle in
 which the weight memory is otherwise idle, so it may wait up to one row
