@@ -52,6 +52,7 @@ CASES = [
     Case("warp", 64, 18, 104, "vectors at and beyond 6 pixels, strip edges"),
     Case("requant", 64, 4, 105, "product signs, scale and shift extremes, saturation"),
     Case("reset", 64, 3, 106, "small strip for reset and APB runs"),
+    Case("row", 64, 1, 107, "one-row strip for the reset event runs"),
 ]
 
 
