@@ -75,7 +75,8 @@
       "+test=idle",
       "+test=halfrate",
       "+test=warp",
-      "+test=resets"
+      "+test=resets",
+      "+test=reset_events"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1550,6 +1550,132 @@ module dnr_top_tb;
     note("40 read-backs met a core reset 1 to 157 clk edges after WADDR was written");
   endtask
 
+
+  // pclk edges, read between edges
+  longint pclk_edges = 0;
+  real    pclk_edge_ns = 0.0;
+
+  always @(posedge pclk) begin
+    pclk_edges = pclk_edges + 1;
+    pclk_edge_ns = $realtime;
+  end
+
+  // Move a third into the cycle of the first clk edge that comes offset_ns after the next pclk edge
+  task automatic clk_after_pclk(input real offset_ns);
+    @(posedge pclk);
+    #(offset_ns);
+    @(posedge clk);
+    #(0.3 * period_ns);
+  endtask
+
+  // Pull rst_n low between edges late and late + 1 from now, for 30 cycles
+  task automatic core_reset_after(input int late);
+    wait_cycles(late);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    closing = 1'b1;
+    wait_cycles(30);
+    #(0.4 * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Read IRQ_STATUS ten pclk cycles after the core reset, then clear it and arm again
+  task automatic expect_event(input logic [31:0] expected, input string what, output bit lost);
+    logic [31:0] status;
+    wait_pclk(10);
+    apb_read(REG_IRQ_STATUS, status);
+    note($sformatf("%s: IRQ_STATUS %h, apb_irq %b", what, status, apb_irq));
+    lost = status !== expected || apb_irq !== 1'b1;
+    if (lost) begin
+      error($sformatf("IRQ_STATUS reads %h and apb_irq %b after %s, expected %h and apb_irq high", status,
+                      apb_irq, what, expected));
+    end
+    apb_write(REG_IRQ_STATUS, IRQ_DONE | IRQ_FRAMING);
+    arm();
+  endtask
+
+  // Hold the strip's last m_pix beat and take it at edge N, two cycles after the first clk edge offset_ns past a
+  // pclk edge. rst_n falls between edges N + late and N + late + 1.
+  task automatic done_trial(input real offset_ns, input int late, output bit lost);
+    longint taken;
+    real    phase_ns;
+    queue_strip(1);
+    taken = pix_sink.transfers;
+    pix_sink.limit = taken + strip_pixels - 1;
+    enable_sources(1'b1);
+    wait (pix_count == strip_pixels - 1 && hid_count == strip_pixels && m_pix_tvalid === 1'b1);
+    wait_cycles(20);
+
+    // Take the last beat, then reset the core
+    clk_after_pclk(offset_ns);
+    pix_sink.limit = taken + strip_pixels;
+    wait_cycles(2);
+    phase_ns = $realtime - pclk_edge_ns;
+    core_reset_after(late);
+    if (pix_count != strip_pixels || fall_cycle != pix_first_end + late + 1) begin
+      error($sformatf("the last m_pix transfer came at cycle %0d and rst_n fell at cycle %0d, not %0d after it",
+                      pix_first_end, fall_cycle, late));
+    end
+    expect_event(IRQ_DONE, $sformatf("rst_n fell after edge N + %0d, with the strip's last m_pix transfer at edge N, %0.3f ns after a pclk edge",
+                                     late, phase_ns), lost);
+  endtask
+
+  // The same with the strip's last s_pix beat, which carries tlast low
+  task automatic framing_trial(input real offset_ns, input int late, output bit lost);
+    real phase_ns;
+    queue_strip(1);
+    pix_source.set_framing(strip_pixels - 1, 1'b0, 1'b0);
+    pix_source.limit = strip_pixels - 1;
+    pix_source.watch_index = strip_pixels - 1;
+    enable_sources(1'b1);
+    wait (pix_source.accepted == strip_pixels - 1 && hid_source.accepted == strip_pixels &&
+          mv_source.accepted == strip_vectors);
+    wait_cycles(20);
+
+    // Offer the last beat, then reset the core
+    clk_after_pclk(offset_ns);
+    pix_source.limit = -1;
+    wait_cycles(2);
+    phase_ns = $realtime - pclk_edge_ns;
+    core_reset_after(late);
+    if (fall_cycle != pix_source.watch_cycle + late + 1) begin
+      error($sformatf("the last s_pix transfer came at cycle %0d and rst_n fell at cycle %0d, not %0d after it",
+                      pix_source.watch_cycle, fall_cycle, late));
+    end
+    pix_source.watch_index = -1;
+    expect_event(IRQ_FRAMING, $sformatf("rst_n fell after edge N + %0d, with the strip's last s_pix transfer, tlast low, at edge N, %0.3f ns after a pclk edge",
+                                        late, phase_ns), lost);
+  endtask
+
+  task automatic run_reset_events();
+    int lost_count;
+    bit lost;
+    arm();
+    load_weights(1'b0);
+    apb_write(REG_STRIP, strip_register());
+    apb_expect(REG_STRIP, strip_register());
+
+    // Step the last transfer through the pclk period, so that each fall time meets two phases 5 ns apart
+    begin_phase("core reset after a strip's last output");
+    apb_write(REG_IRQ_ENABLE, IRQ_DONE);
+    lost_count = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      done_trial(10.0 * trial / 6, trial % 3, lost);
+      lost_count += int'(lost);
+    end
+    note($sformatf("DONE lost in %0d of 6 strips", lost_count));
+
+    // Here each fall time meets three phases
+    begin_phase("core reset after a misplaced tlast");
+    apb_write(REG_IRQ_ENABLE, IRQ_FRAMING);
+    lost_count = 0;
+    for (int trial = 0; trial < 9; trial++) begin
+      framing_trial(10.0 * trial / 9, trial % 3, lost);
+      lost_count += int'(lost);
+    end
+    note($sformatf("FRAMING lost in %0d of 9 strips", lost_count));
+  endtask
+
   // Each run is a process of its own, started by the main process below
   typedef enum int {
     NO_RUN,
@@ -1557,7 +1683,8 @@ module dnr_top_tb;
     IDLE_RUN,
     HALFRATE_RUN,
     WARP_RUN,
-    RESETS_RUN
+    RESETS_RUN,
+    RESET_EVENTS_RUN
   } run_t;
 
   run_t run_selected = NO_RUN;
@@ -1590,6 +1717,12 @@ module dnr_top_tb;
   initial begin : resets_run
     wait (run_selected == RESETS_RUN);
     run_resets();
+    run_finished = 1'b1;
+  end
+
+  initial begin : reset_events_run
+    wait (run_selected == RESET_EVENTS_RUN);
+    run_reset_events();
     run_finished = 1'b1;
   end
 
@@ -1629,6 +1762,10 @@ module dnr_top_tb;
       "resets": begin
         name = "requant";
         run = RESETS_RUN;
+      end
+      "reset_events": begin
+        name = "row";
+        run = RESET_EVENTS_RUN;
       end
       default: begin
         fail($sformatf("unknown test %s", test));
