@@ -76,7 +76,8 @@
       "+test=halfrate",
       "+test=warp",
       "+test=resets",
-      "+test=reset_events"
+      "+test=reset_events",
+      "+test=apb_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1676,6 +1676,171 @@ module dnr_top_tb;
     note($sformatf("FRAMING lost in %0d of 9 strips", lost_count));
   endtask
 
+  function automatic string edge_name(input longint count, input longint fall_edge, input longint rise_edge);
+    if (count <= rise_edge) begin
+      return $sformatf("edge %0d after presetn fell", count - fall_edge);
+    end
+    return $sformatf("edge %0d after presetn rose", count - rise_edge);
+  endfunction
+
+  // Pull presetn low now for eight pclk cycles. Gives the pclk edge counts at the fall and at the rise, and the
+  // first edge from the fourth after the fall to the fourth after the rise at which apb_pready was high (0 if
+  // none).
+  task automatic apb_reset_pulse(output longint fall_edge, output longint rise_edge, output longint high_edge);
+    presetn = 1'b0;
+    fall_edge = pclk_edges;
+    rise_edge = -1;
+    high_edge = 0;
+    for (int step = 1; step <= 12; step++) begin
+      @(posedge pclk);
+      if (step >= 4 && apb_pready !== 1'b0 && high_edge == 0) begin
+        high_edge = pclk_edges;
+      end
+      if (step == 8) begin
+        #5;
+        presetn = 1'b1;
+        rise_edge = pclk_edges;
+      end
+    end
+  endtask
+
+  // Start an access in the cycle after presetn falls, so that its access phase begins at the second edge after
+  // the fall. The bench's agent expects fixed wait states, so the access goes to the master directly.
+  task automatic access_across_reset(input logic write, input logic [11:0] addr, input logic [31:0] data,
+                                     input logic [31:0] expected, input real fraction);
+    logic [31:0] read_data;
+    logic        slverr;
+    int          waits;
+    bit          timeout;
+    longint      done_edge;
+    longint      fall_edge;
+    longint      rise_edge;
+    longint      high_edge;
+    string       access;
+    access = {write ? "write" : "read", " of ", register_name(addr)};
+
+    // Move STRIP and IRQ_ENABLE off their reset values
+    apb_write(REG_STRIP, 32'h0001_0021);
+    apb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_FRAMING);
+
+    @(posedge pclk);
+    #(fraction * 10.0);
+    fork
+      apb_reset_pulse(fall_edge, rise_edge, high_edge);
+      begin
+        apb.transfer(write, addr, data, 4'hF, read_data, slverr, waits, timeout);
+        done_edge = pclk_edges;
+      end
+    join
+    note($sformatf("%s, presetn falling %0.2f into the cycle before psel rises: completes at %s, apb_pslverr %b, data %h",
+                   access, fraction, edge_name(done_edge, fall_edge, rise_edge), slverr, read_data));
+    if (timeout || high_edge != 0 || done_edge != rise_edge + 5 || slverr !== 1'b0 ||
+        (!write && read_data !== expected)) begin
+      error($sformatf("%s completed at %s with apb_pslverr %b and data %h, expected apb_pready low from edge 3 after presetn fell and completion at edge 5 after presetn rose with OKAY%s",
+                      access, edge_name(done_edge, fall_edge, rise_edge), slverr, read_data,
+                      write ? "" : $sformatf(" and %h", expected)));
+    end
+
+    // A write completes after the reset, so it takes effect
+    wait_pclk(2);
+    if (write) begin
+      apb_expect(addr, data);
+    end
+    apb_expect(REG_STRIP, write && addr == REG_STRIP ? data : STRIP_RESET);
+    apb_expect(REG_IRQ_ENABLE, write && addr == REG_IRQ_ENABLE ? data : 32'h0);
+  endtask
+
+  // Write WADDR, read WDATA0 at once, and pull presetn low fall_periods pclk periods after the write completed.
+  // Sets held when the read still waited at the third edge after the fall.
+  task automatic readback_across_reset(input int index, input real fall_periods, output bit held);
+    logic [127:0] word;
+    logic [31:0]  read_data;
+    logic         slverr;
+    int           waits;
+    bit           timeout;
+    longint       write_edge;
+    longint       done_edge;
+    longint       fall_edge;
+    longint       rise_edge;
+    longint       high_edge;
+    word = memory_word(index, 1'b1);
+    apb_write(REG_WADDR, 32'(index));
+    write_edge = pclk_edges;
+    fork
+      begin
+        // Time the fall from the edge at which the write completed
+        #(fall_periods * 10.0 - ($realtime - pclk_edge_ns));
+        apb_reset_pulse(fall_edge, rise_edge, high_edge);
+      end
+      begin
+        apb.transfer(1'b0, REG_WDATA0, 32'h0, 4'h0, read_data, slverr, waits, timeout);
+        done_edge = pclk_edges;
+      end
+    join
+    note($sformatf("WDATA0 read of word %0d, presetn falling %0.2f periods after the WADDR write: completes at %s, apb_pslverr %b, data %h",
+                   index, fall_periods, edge_name(done_edge, fall_edge, rise_edge), slverr, read_data));
+    if (fall_edge != write_edge + 3) begin
+      error($sformatf("presetn fell after edge %0d of the WADDR write, not after edge 3", fall_edge - write_edge));
+    end
+
+    // Before the APB side's reset the read returns the stored word, and after it 0
+    held = done_edge > fall_edge + 3;
+    if (timeout || high_edge != 0 || slverr !== 1'b0 ||
+        (held ? done_edge != rise_edge + 5 || read_data !== 32'h0 : read_data !== word[31:0])) begin
+      error($sformatf("WDATA0 read of word %0d completed at %s with apb_pslverr %b and data %h, expected %h by edge 3 after presetn fell, or apb_pready low from edge 3 and 0 at edge 5 after presetn rose",
+                      index, edge_name(done_edge, fall_edge, rise_edge), slverr, read_data, word[31:0]));
+    end
+    wait_pclk(2);
+  endtask
+
+  task automatic run_apb_reset();
+    int failed_count;
+    int held_count;
+    int errors_before;
+    bit held;
+
+    // No strip runs and the core is not armed, so STATUS reads 0
+    begin_phase("accesses begun as presetn falls");
+    failed_count = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      real fraction;
+      fraction = trial < 6 ? 0.25 : 0.75;
+      errors_before = error_count;
+      case (trial % 6)
+        0: access_across_reset(1'b0, REG_ID, 32'h0, ID_VALUE, fraction);
+        1: access_across_reset(1'b0, REG_STRIP, 32'h0, STRIP_RESET, fraction);
+        2: access_across_reset(1'b0, REG_STATUS, 32'h0, 32'h0, fraction);
+        3: access_across_reset(1'b0, REG_IRQ_ENABLE, 32'h0, 32'h0, fraction);
+        4: access_across_reset(1'b1, REG_STRIP, 32'h0001_0005, 32'h0, fraction);
+        default: access_across_reset(1'b1, REG_IRQ_ENABLE, IRQ_FRAMING, 32'h0, fraction);
+      endcase
+      failed_count += int'(error_count > errors_before);
+    end
+    note($sformatf("%0d of 12 accesses failed", failed_count));
+
+    // Store 16 words to read back
+    arm();
+    enter_load_mode();
+    send_words(16, 0, 1'b1, 1'b0, 0);
+    leave_load_mode();
+
+    begin_phase("WDATA0 read whose word arrives as presetn falls");
+    failed_count = 0;
+    held_count = 0;
+    for (int trial = 0; trial < 40; trial++) begin
+      errors_before = error_count;
+      readback_across_reset(trial % 16, 3.02 + 0.1 * (trial % 10), held);
+      failed_count += int'(error_count > errors_before);
+      held_count += int'(held);
+    end
+    note($sformatf("%0d of 40 WDATA0 reads were still waiting at the third edge after presetn fell, %0d failed",
+                   held_count, failed_count));
+    if (held_count == 0) begin
+      error("no WDATA0 read was waiting for its word as the APB side's reset took hold");
+    end
+    check_readback(5, memory_word(5, 1'b1));
+  endtask
+
   // Each run is a process of its own, started by the main process below
   typedef enum int {
     NO_RUN,
@@ -1684,7 +1849,8 @@ module dnr_top_tb;
     HALFRATE_RUN,
     WARP_RUN,
     RESETS_RUN,
-    RESET_EVENTS_RUN
+    RESET_EVENTS_RUN,
+    APB_RESET_RUN
   } run_t;
 
   run_t run_selected = NO_RUN;
@@ -1723,6 +1889,12 @@ module dnr_top_tb;
   initial begin : reset_events_run
     wait (run_selected == RESET_EVENTS_RUN);
     run_reset_events();
+    run_finished = 1'b1;
+  end
+
+  initial begin : apb_reset_run
+    wait (run_selected == APB_RESET_RUN);
+    run_apb_reset();
     run_finished = 1'b1;
   end
 
@@ -1766,6 +1938,10 @@ module dnr_top_tb;
       "reset_events": begin
         name = "row";
         run = RESET_EVENTS_RUN;
+      end
+      "apb_reset": begin
+        name = "row";
+        run = APB_RESET_RUN;
       end
       default: begin
         fail($sformatf("unknown test %s", test));
