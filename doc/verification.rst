@@ -38,6 +38,14 @@ netlists of both levels, with these runs:
        around a weight word's fourth transfer and across the copy of
        ``LOAD_COUNT``, and ``WDATA`` read after an APB reset that met a
        read-back
+   * - ``reset_events``
+     - 64 x 1 strips, each followed by a core reset 0 to 2 cycles after its
+       last ``m_pix`` transfer, or after a last ``s_pix`` transfer with
+       ``tlast`` low, at phases across the ``pclk`` period
+   * - ``apb_reset``
+     - register reads and writes whose access phase begins at the second
+       ``pclk`` edge after ``presetn`` falls, and 40 ``WDATA0`` reads whose
+       word arrives as ``presetn`` falls
 
 Read-backs are checked in a way that does not depend on the schedule's
 timing. During a strip, the bench measures the period of the output rows and
@@ -46,6 +54,27 @@ read-back of the current round has started, and all four ``WDATA`` words are
 compared with the stored word. ``warp`` fails when its strip's read-backs do
 not cover every slot at least once. During the weight loads of ``warp`` and
 ``resets``, words already written are read back while the load goes on.
+
+The two reset runs place their events against ``pclk`` on purpose, because
+an event near a reset edge crosses between the clocks and can be kept at one
+phase and lost at another. ``reset_events`` holds the strip's last beat and
+releases it so that it transfers at a set time after a ``pclk`` edge.
+``rst_n`` falls 0, 1 or 2 cycles after that transfer and stays low for 30
+cycles. Ten ``pclk`` cycles after the release, ``IRQ_STATUS`` must read
+``DONE`` (or ``FRAMING``) alone, with ``apb_irq`` high. The transfer steps
+through the ``pclk`` period, so each fall time meets two phases 5 ns apart
+in the six ``DONE`` strips and three in the nine ``FRAMING`` strips.
+
+``apb_reset`` drives the APB master at its own timing, because the agent
+expects one wait state, and counts ``pclk`` edges from each ``presetn``
+edge. ``presetn`` stays low for eight ``pclk`` cycles. Each register access must
+keep ``apb_pready`` low from the third edge after the fall and complete at
+the fifth edge after the rise, a read with the register's reset value and a
+write taking effect then. The ``WDATA0`` reads start at once after a
+``WADDR`` write, and ``presetn`` falls 3.0 to 3.9 periods after that write
+completed. A read that completes by the third edge after the fall must
+return the stored word, and a later one 0. The run fails if no read is
+still waiting at the third edge.
 
 The tile's sign-off also runs ``tb/dnr_tile_tb.sv`` on ``dnr_tile`` alone,
 because the top's sequencer never sends a parameter word inside a group,

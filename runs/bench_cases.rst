@@ -144,3 +144,86 @@ phase can pass only on netlists synthesized from the current RTL. No strip
 was run with ``test_mode`` high, so the specification's row for a strip in
 test mode rests on reading the RTL. The layout checks of ``make check`` were
 not run.
+
+Events and APB accesses across a reset
+--------------------------------------
+
+Two runs check what the specification's Resets section gives for events
+and APB accesses that meet a reset edge. Both use the 64 x 1 case ``row``,
+whose strip offers its last output about 2,800 cycles after it starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Phase
+     - Checks
+   * - ``reset_events``
+     - core reset after a strip's last output
+     - six strips, ``rst_n`` falling 0, 1 or 2 cycles after the last
+       ``m_pix`` transfer, which steps through the ``pclk`` period.
+       ``IRQ_STATUS`` reads ``DONE`` alone and ``apb_irq`` is high
+   * - ``reset_events``
+     - core reset after a misplaced tlast
+     - nine strips, the same after a last ``s_pix`` transfer with ``tlast``
+       low, and ``FRAMING``
+   * - ``apb_reset``
+     - accesses begun as presetn falls
+     - reads of ``ID``, ``STRIP``, ``STATUS`` and ``IRQ_ENABLE`` and writes
+       of ``STRIP`` and ``IRQ_ENABLE``, at two fall times each, complete at
+       the fifth edge after the rise with the reset value, and the writes
+       then take effect
+   * - ``apb_reset``
+     - WDATA0 read whose word arrives as presetn falls
+     - 40 reads, ``presetn`` falling 3.02 to 3.92 periods after the
+       ``WADDR`` write. Each returns the stored word by the third edge after
+       the fall, or 0 at the fifth edge after the rise
+
+Both runs were run on the RTL before and after its mend. The mended pulse
+crossing (``dnr_cdc_pulse``) keeps its request through a reset of its
+source side alone, and the mended APB slave (``dnr_apb``) completes no
+access from the edge before ``apb_rst`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``signoff run signoff/dnr_top.toml --only lock,design,bench -j 4``,
+       before the mend
+     - FAIL, 9 of 11. ``reset_events`` lost ``DONE`` in 6 of 6 strips and
+       ``FRAMING`` in 8 of 9. ``apb_reset`` failed 12 of 12 accesses and 40
+       of 40 reads, each completing at the fourth edge after the fall
+     - 32 s
+   * - the same, after the mend
+     - PASS, 11 of 11. The five older runs print the same logs as before,
+       and every recorded figure is unchanged
+     - 33 s, ``reset_events`` 4.8 s and ``apb_reset`` 2.2 s
+   * - ``--only lock,design,bench,coverage -j 4``, after the mend
+     - PASS. Lines 99.74% (1,153 of 1,156), branches 99.03% (408 of 412),
+       the same with or without the two new runs
+     - 67 s
+   * - both runs in the four-state simulator, seeds 1 and 7, before and
+       after the mend
+     - the same verdicts and counts as above
+     - under 2 s each
+   * - a scratch copy of ``reset_events`` with 60 ``DONE`` and 60
+       ``FRAMING`` strips, the transfer in steps of 0.5 ns
+     - before the mend, ``DONE`` lost in 51 and ``FRAMING`` in 52, kept only
+       with the transfer 5.8 to 7.9 ns after a ``pclk`` edge. After the
+       mend, none lost
+     - 43 s
+
+The first failures before the mend::
+
+    ERROR in core reset after a strip's last output: IRQ_STATUS reads 00000000 and apb_irq 0 after rst_n fell after edge N + 0, with the strip's last m_pix transfer at edge N, 2.033 ns after a pclk edge, expected 00000001 and apb_irq high
+    ERROR in accesses begun as presetn falls: read of ID completed at edge 4 after presetn fell with apb_pslverr 0 and data 444e5201, expected apb_pready low from edge 3 after presetn fell and completion at edge 5 after presetn rose with OKAY and 444e5201
+    ERROR in WDATA0 read whose word arrives as presetn falls: WDATA0 read of word 0 completed at edge 4 after presetn fell with apb_pslverr 0 and data ebde0000, expected ebde0000 by edge 3 after presetn fell, or apb_pready low from edge 3 and 0 at edge 5 after presetn rose
+
+In every ``WDATA0`` read the word arrived at the third edge after the fall,
+so the run does not reach a word that arrives one edge earlier or later.
+Events of transfers at the first three edges after ``rst_n`` falls, which
+may be lost, are not checked. Not run: gatesim and mutants. The netlists of
+the last layout predate the mend, so the two new runs can pass only on
+netlists built from the mended RTL.
