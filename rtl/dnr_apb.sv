@@ -3,6 +3,7 @@
 module dnr_apb (
   input  logic         pclk,
   input  logic         apb_rst,
+  input  logic         apb_stop,
   input  logic         scan_en,
 
   input  logic [11:0]  apb_paddr,
@@ -99,10 +100,11 @@ module dnr_apb (
   assign word_select = 2'(index - ADDR_WDATA0);
 
   // The slave answers in the cycle after it first sees the access phase, so an access whose setup phase fell
-  // in reset still ends with one wait state.
+  // in reset still ends with one wait state. From the edge before apb_rst rises (apb_stop) no access
+  // completes, so an access under way as presetn falls completes only after the reset.
   assign access    = apb_psel & apb_penable & ~ready_q;
   assign wait_word = is_wdata & ~write & readback_pending & ~core_in_reset;
-  assign complete  = access & ~wait_word;
+  assign complete  = access & ~wait_word & ~apb_stop;
 
   for (genvar i = 0; i < 4; i++) begin : g_byte_mask
     assign byte_mask[8*i +: 8] = {8{apb_pstrb[i]}};

@@ -60,14 +60,24 @@ module dnr_cdc (
     .q   (load_req)
   );
 
+  // The APB reset, as the core sees it
+  logic apb_rst_core;
+
+  dnr_sync u_apb_reset_sync (
+    .clk (clk),
+    .d   (apb_rst),
+    .q   (apb_rst_core)
+  );
+
   // One core pulse for each START write
   dnr_cdc_pulse u_start (
-    .source_clk   (pclk),
-    .source_rst   (apb_rst),
-    .source_pulse (start_written),
-    .target_clk   (clk),
-    .target_rst   (core_rst),
-    .target_pulse (start_pulse)
+    .source_clk        (pclk),
+    .source_rst        (apb_rst),
+    .source_target_rst (core_in_reset),
+    .source_pulse      (start_written),
+    .target_clk        (clk),
+    .target_rst        (core_rst),
+    .target_pulse      (start_pulse)
   );
 
   // Weight read-back
@@ -135,21 +145,23 @@ module dnr_cdc (
 
   // Interrupt events out of the core
   dnr_cdc_pulse u_done (
-    .source_clk   (clk),
-    .source_rst   (core_rst),
-    .source_pulse (ev_done),
-    .target_clk   (pclk),
-    .target_rst   (apb_rst),
-    .target_pulse (done_event)
+    .source_clk        (clk),
+    .source_rst        (core_rst),
+    .source_target_rst (apb_rst_core),
+    .source_pulse      (ev_done),
+    .target_clk        (pclk),
+    .target_rst        (apb_rst),
+    .target_pulse      (done_event)
   );
 
   dnr_cdc_pulse u_framing (
-    .source_clk   (clk),
-    .source_rst   (core_rst),
-    .source_pulse (ev_framing),
-    .target_clk   (pclk),
-    .target_rst   (apb_rst),
-    .target_pulse (framing_event)
+    .source_clk        (clk),
+    .source_rst        (core_rst),
+    .source_target_rst (apb_rst_core),
+    .source_pulse      (ev_framing),
+    .target_clk        (pclk),
+    .target_rst        (apb_rst),
+    .target_pulse      (framing_event)
   );
 
 endmodule

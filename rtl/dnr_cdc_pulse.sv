@@ -3,6 +3,7 @@
 module dnr_cdc_pulse (
   input  logic source_clk,
   input  logic source_rst,
+  input  logic source_target_rst,
   input  logic source_pulse,
 
   input  logic target_clk,
@@ -19,12 +20,15 @@ module dnr_cdc_pulse (
   logic       request_sync;
   logic       answer;
 
-  // Queue up to three pulses while a handshake is under way
+  // Queue up to three pulses while a handshake is under way. A reset of the source side alone drops
+  // neither the request in flight nor the pulses queued behind it, so every pulse raised before that
+  // reset acts still reaches the target. Only a reset of both sides (source_target_rst is the target's
+  // reset, synchronized to source_clk) clears them, as at power-up.
   assign count = {1'b0, pending} + {2'b00, source_pulse};
   assign send  = ~request & ~answer_sync & (count != 3'd0);
 
   always_ff @(posedge source_clk) begin
-    if (source_rst) begin
+    if (source_rst & source_target_rst) begin
       pending <= '0;
       request <= 1'b0;
     end else begin

@@ -62,6 +62,7 @@ module dnr_top (
   // synchronize the resets
   logic core_stop;
   logic core_rst;
+  logic apb_stop;
   logic apb_rst;
 
   dnr_reset_sync u_rst (
@@ -74,7 +75,7 @@ module dnr_top (
   dnr_reset_sync u_prst (
     .clk       (pclk),
     .rst_n     (presetn),
-    .stop      (),
+    .stop      (apb_stop),
     .rst       (apb_rst)
   );
 
@@ -115,6 +116,7 @@ module dnr_top (
   dnr_apb u_apb (
     .pclk             (pclk),
     .apb_rst          (apb_rst),
+    .apb_stop         (apb_stop),
     .scan_en          (scan_en),
     .apb_paddr        (apb_paddr),
     .apb_psel         (apb_psel),

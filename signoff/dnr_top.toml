@@ -80,6 +80,12 @@ reason = "the synchronized core reset is also the level STATUS.CORE_RESET, which
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_prst.rst_q"]
+to = ["u_cdc.u_apb_reset_sync.stage1"]
+reason = "the synchronized APB reset is a level that the core samples through two stages, so that the interrupt crossings clear their requests only when both sides are in reset"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_cdc.armed_q", "u_cdc.busy_q", "u_cdc.loading_q"]
 reason = "ARMED, BUSY and LOADING are levels launched from core flops and sampled through two stages, so STATUS lags the core by up to three pclk cycles"
 
