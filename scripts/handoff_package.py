@@ -13,7 +13,7 @@ LEVELS = ("dnr_tile", "dnr_top")
 CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 MODEL_FILES = ("model/dnr_model.py", "model/gen_cases.py")
-MODEL_CASES = ("workload", "halfrate", "backpressure", "warp", "requant", "reset")
+MODEL_CASES = ("workload", "halfrate", "backpressure", "warp", "requant", "reset", "row")
 DOCUMENTS = ("doc/integration.rst", "doc/tables/dnr_top_layout.rst", "doc/interface.rst")
 POWER_RUNS = (("workload", "full load"), ("idle", "idle"), ("halfrate", "half rate"))
 
