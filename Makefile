@@ -134,7 +134,7 @@ $(TOP)/views/dnr_top_%.lib: $(TOP)/stamps/views
 
 # hand-off package of both levels
 # The constraints are written first, with the port budgets' reference
-# resolved on each routed level, and the package script then collects the
+# resolved on each routed level at each corner, and the package script then collects the
 # views, the power table and the model and writes the manifest.
 COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain --untracked-files=no),+modified)
 .PHONY: views
@@ -148,9 +148,11 @@ views: $(TILE_VIEWS) $(TILE)/6_final.gds $(TOP_VIEWS) $(TOP)/6_final.gds $(POWER
 		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(TILE)/views/dnr_tile.lef)
 	@for level in dnr_tile dnr_top; do \
 		for mode in func shift; do \
-			echo "constraints: $$level $$mode"; \
-			$(call handoff_constraints,$${level},$${mode}) || exit 1; \
-			grep '^handoff constraints: .* from ' $(HANDOFF_WORK)/$${level}_$${mode}_sdc.log; \
+			for corner in ss tt ff; do \
+				echo "constraints: $$level $$mode $$corner"; \
+				$(call handoff_constraints,$${level},$${mode},$${corner}) || exit 1; \
+				grep '^handoff constraints: .* from ' $(HANDOFF_WORK)/$${level}_$${mode}_$${corner}_sdc.log; \
+			done; \
 		done; \
 	done
 	@python3 scripts/handoff_package.py --build $(BUILD) --power $(POWER)/figures.txt \

@@ -128,13 +128,14 @@ def main():
         copy(build / level / "6_final.v", folder / ("%s.v" % level))
         copy(pathlib.Path(args.spef) / ("%s.spef" % level), folder / ("%s.spef" % level))
         for mode in MODES:
-            sdc = folder / ("%s_%s.sdc" % (level, mode))
-            if not sdc.is_file():
-                fail("missing %s, written by the constraints step" % sdc)
-            text = sdc.read_text()
-            for word in ("at_mean_arrival", "source "):
-                if word in text:
-                    fail("%s still holds '%s'" % (sdc, word))
+            for corner in CORNERS:
+                sdc = folder / ("%s_%s_%s.sdc" % (level, mode, corner))
+                if not sdc.is_file():
+                    fail("missing %s, written by the constraints step" % sdc)
+                text = sdc.read_text()
+                for word in ("at_mean_arrival", "source "):
+                    if word in text:
+                        fail("%s still holds '%s'" % (sdc, word))
         print("  %s: views copied" % level)
 
     # power figures

@@ -24,21 +24,18 @@ set references [regexp -all -inline -line $reference_pattern $text]
 if {![llength $references]} {
   error "handoff constraints: no port budget reference in $sdc_source"
 }
-puts "handoff constraints: $design $mode, [expr {[llength $references] / 3}] references in $sdc_source"
+puts "handoff constraints: $design $mode [string toupper $::env(CORNER)], [expr {[llength $references] / 3}] references in $sdc_source"
 
-# libraries of every corner and the routed level
-# Every corner is loaded, so the reference is the register nearest the mean
-# at all of them, as the helper chooses in a session with several corners.
-set corners {ss tt ff}
-define_corners {*}$corners
-foreach corner $corners {
-  set libs [corner_libs [string toupper $corner] $flavours]
-  if {$design eq "dnr_top"} {
-    lappend libs {*}$memory_libs $tile_views/dnr_tile_$corner.lib
-  }
-  foreach lib [gate_free_libs $libs $::env(WORK_DIR)/$corner] {
-    read_liberty -corner $corner $lib
-  }
+# libraries of one corner and the routed level
+# Sign-off times each corner in a session of its own, where the reference is
+# the register nearest that corner's mean, so each corner gets its own copy.
+set corner [string tolower $::env(CORNER)]
+set libs [corner_libs [string toupper $corner] $flavours]
+if {$design eq "dnr_top"} {
+  lappend libs {*}$memory_libs $tile_views/dnr_tile_$corner.lib
+}
+foreach lib [gate_free_libs $libs $::env(WORK_DIR)/$corner] {
+  read_liberty $lib
 }
 read_db $results/6_final.odb
 read_spef $::env(SPEF_FILE)
@@ -59,12 +56,9 @@ foreach {line variable clock} $references {
   if {[llength $found] != 1 || [get_full_name $found] ne $pin} {
     error "handoff constraints: the name $pin does not find its pin again"
   }
-  set means {}
-  foreach corner $corners {
-    lappend means [format "%.1f ps at %s" [mean_clock_arrival $clock $corner] [string toupper $corner]]
-  }
-  puts "handoff constraints: $clock from $pin, mean arrival [join $means {, }]"
-  dict set resolved $variable [list $clock $pin $means]
+  set mean [format "%.1f ps at %s" [mean_clock_arrival $clock] [string toupper $corner]]
+  puts "handoff constraints: $clock from $pin, mean arrival $mean"
+  dict set resolved $variable [list $clock $pin $mean]
 }
 
 # write the stand-alone copy
@@ -73,10 +67,10 @@ set title [lindex $lines 0]
 set body [join [lrange $lines 1 end] \n]
 regsub -all -line $helper_pattern $body {} body
 dict for {variable entry} $resolved {
-  lassign $entry clock pin means
-  set note "# The reference for $clock is the register nearest the mean at every corner.\n"
-  append note "# The mean is [lindex $means 0], [lindex $means 1] and [lindex $means 2].\n"
-  append note "# A timer without -reference_pin can add that corner's mean to each delay below."
+  lassign $entry clock pin mean
+  set note "# The reference for $clock is the register nearest its mean arrival at this corner.\n"
+  append note "# The mean is $mean.\n"
+  append note "# A timer without -reference_pin can add the mean to each delay below."
   regsub -all -line "^\\s*set\\s+$variable\\s+\\\[at_mean_arrival\\s+$clock\\\]\[ \\t\]*$" $body $note body
   set words "-clock $clock -reference_pin \[get_pins {$pin}\]"
   set body [string map [list "{*}\$$variable " "$words "] $body]

@@ -7,7 +7,7 @@ set design $::env(DESIGN)
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set label "$design [string tolower $corner] $mode"
-set_thread_count $::env(THREADS)
+if {[info commands set_thread_count] ne ""} { set_thread_count $::env(THREADS) }
 
 proc figure {name value unit} {
   puts [format "handoff: %s %s %s %s" $::label $name $value $unit]
@@ -27,7 +27,7 @@ proc finite {value} {
 set suffix [string tolower $corner]
 set netlist $package/$design/$design.v
 set spef $package/$design/$design.spef
-set sdc $package/$design/${design}_$mode.sdc
+set sdc $package/$design/${design}_${mode}_[string tolower $corner].sdc
 set libs [corner_libs $corner {R L SL}]
 if {$design eq "dnr_top"} {
   lappend libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib $package/dnr_tile/dnr_tile_$suffix.lib
@@ -43,9 +43,6 @@ read_verilog $netlist
 link_design $design
 read_spef $spef
 read_sdc $sdc
-if {[info exists ::env(TIMER_HOOK)] && $::env(TIMER_HOOK) ne ""} {
-  source $::env(TIMER_HOOK)
-}
 
 # count nets left without parasitics
 with_output_to_variable annotation { report_parasitic_annotation }
