@@ -26,7 +26,7 @@ dnr_top,bench_workload_to_ns,23025.8
 dnr_top,cell_area_um2,6006.92
 dnr_top,core_area_um2,149318
 dnr_top,die_area_um2,152882
-dnr_top,excepted_endpoints,712
+dnr_top,excepted_endpoints,716
 dnr_top,exceptions,16
 dnr_top,hold_slack_ns,0.009364
 dnr_top,max_delays_ns,10.694
