@@ -8,6 +8,12 @@ supply, clock, time and test the block from the hand-off package alone. The
 behaviour at the ports and the registers is specified in the interface
 specification (``doc/interface.rst``, which the package carries too).
 
+The figures in this guide come from ``make signoff SIGNOFF_FLAGS=--release``
+on a clean clone of commit 5b85251, which signs off both levels and makes the
+power figures, the flat timing and the package. The package's constraints and
+timing figures come from the package made again on that build, with an SDC
+for each mode and corner, and timed in OpenSTA.
+
 Package
 -------
 
@@ -35,18 +41,24 @@ the commit that it was built from.
    * - ``dnr_top/dnr_top.spef``
      - Parasitics extracted from the routed block's DEF, with the kit's
        extraction rules and via resistance, one file for every corner
-   * - ``dnr_top/dnr_top_func.sdc``, ``dnr_top/dnr_top_shift.sdc``
-     - Constraints of the functional and the scan-shift mode, stand-alone
+   * - ``dnr_top/dnr_top_func_ss.sdc``, ``dnr_top/dnr_top_func_tt.sdc``,
+       ``dnr_top/dnr_top_func_ff.sdc``, ``dnr_top/dnr_top_shift_ss.sdc``,
+       ``dnr_top/dnr_top_shift_tt.sdc``, ``dnr_top/dnr_top_shift_ff.sdc``
+     - Stand-alone constraints of the functional and the scan-shift mode,
+       one file for each corner, each with the port budgets' reference
+       registers of its corner
    * - ``dnr_tile/dnr_tile.gds``, ``dnr_tile.lef``, ``dnr_tile_ss.lib``,
        ``dnr_tile_tt.lib``, ``dnr_tile_ff.lib``, ``dnr_tile.v``,
-       ``dnr_tile.spef``, ``dnr_tile_func.sdc``, ``dnr_tile_shift.sdc``
+       ``dnr_tile.spef``, ``dnr_tile_func_ss.sdc``, ``dnr_tile_func_tt.sdc``,
+       ``dnr_tile_func_ff.sdc``, ``dnr_tile_shift_ss.sdc``,
+       ``dnr_tile_shift_tt.sdc``, ``dnr_tile_shift_ff.sdc``
      - The same views of the tile, which the top's netlist instantiates and
        whose Liberty the top's timing reads
    * - ``power.rst``
      - The three power figures, with the memories' estimate beside them
    * - ``model/dnr_model.py``, ``model/gen_cases.py``, ``model/cases/``
      - The bit-exact NumPy model, the generator of its test vectors, and the
-       vectors of six cases
+       vectors of seven cases
    * - ``doc/integration.rst``, ``doc/tables/dnr_top_layout.rst``,
        ``doc/interface.rst``
      - This guide with its layout tables, and the interface specification
@@ -93,7 +105,7 @@ across the block.
 
 The specification allows a static drop of 3% a rail, with 3 mW for each active
 SRAM. The block takes 1.5% of it in its own grid and 1.5% in each tile's.
-Sign-off measured 0.51% in the top and 0.38% in the tile with the workload's
+Sign-off measured 0.52% in the top and 0.39% in the tile with the workload's
 activity, each with every supply strap fed at the ideal voltage. The drop of
 your grid above M7 comes on top of these figures.
 
@@ -105,8 +117,8 @@ The keep-out is a 45 x 45 um square at (315.738, 106.110) to (360.738,
 of the tile field. It holds no cell and no wire of the block on any layer,
 and the abstract leaves it open on every layer, so you can place your thermal
 sensor and process monitor there and route to them from above or through the
-gap in the M7 straps. The slot lies at 97.6% of the power density of the
-hottest tile slot at full load, fourth of the field's 17 slots. The die's
+gap in the M7 straps. The slot lies at 97.2% of the power density of the
+hottest tile slot at full load, fifth of the field's 17 slots. The die's
 hottest 50 um window, at (222, 132) um, lies in tile 10 at the field's
 west end, in the same row as the keep-out.
 
@@ -117,8 +129,8 @@ Clocks
 block's timing views carry its clock trees, so you balance your tree to the
 block's clock pins and the views give the insertion behind them. The figures
 below are the clock's arrival at the registers after each clock pin, midway
-between early and late, from the package's own timing run
-(``runs/handoff_timing.rst``).
+between early and late, in the functional mode. They come from the package's
+timing run (run record Timing of the hand-off package, section Result).
 
 .. list-table::
    :header-rows: 1
@@ -131,43 +143,44 @@ between early and late, from the package's own timing run
      - FF mean (skew), ps
    * - ``dnr_top``
      - ``clk``
-     - 8,784 registers of the top
-     - 466.9 (88.4)
-     - 355.1 (68.0)
-     - 292.9 (59.6)
+     - 8,786 registers of the top
+     - 507.9 (56.7)
+     - 389.2 (46.8)
+     - 322.9 (41.6)
    * - ``dnr_top``
      - ``clk``
      - 16 tile clock pins
-     - 244.3 (23.7)
-     - 193.4 (22.8)
-     - 164.4 (22.4)
+     - 282.3 (20.9)
+     - 220.3 (20.4)
+     - 184.9 (20.2)
    * - ``dnr_top``
      - ``clk``
      - 19 SRAM clock pins, behind their clock gates
-     - 405.8 (78.2)
-     - 307.4 (59.4)
-     - 252.1 (49.6)
+     - 464.8 (27.7)
+     - 356.5 (18.7)
+     - 295.9 (17.4)
    * - ``dnr_top``
      - ``pclk``
      - 249 registers
-     - 192.2 (13.0)
-     - 145.0 (7.5)
-     - 118.8 (10.4)
+     - 137.3 (9.8)
+     - 98.7 (7.5)
+     - 77.9 (8.2)
    * - ``dnr_tile``
      - ``clk``
      - 2,709 registers of one tile
-     - 231.2 (23.4)
+     - 231.2 (23.3)
      - 160.4 (17.4)
      - 121.0 (14.4)
 
 Each tile has its own tree, and the top's tree reaches every tile's clock pin
-early by that tree's insertion. At SS the tiles' pins see the clock at 244.3 ps
-and their registers at about 476 ps, 9 ps after the mean of the top's own
-registers. Each SRAM is clocked through its own clock gate, which takes its
-clock from the top's register tree at the point that places the SRAM's clock
-pin ahead of the registers that drive it, so the SRAMs' pins see the clock
-61 ps before the registers' mean at SS. The skew figures span the earliest
-to the latest sink of each group.
+early by that tree's insertion. At SS the tiles' pins see the clock at
+282.3 ps. The flat timing of both levels together puts the tiles' registers
+at a mean of 506.6 ps at SS, 1.3 ps before the top's own registers. Each SRAM
+is clocked through its own clock gate, which takes its clock from the top's
+register tree at the point that places the SRAM's clock pin ahead of the
+registers that drive it, so the SRAMs' pins see the clock 43.1 ps before the
+registers' mean at SS. The skew figures span the earliest to the latest sink
+of each group.
 
 Port budgets
 ------------
@@ -175,9 +188,9 @@ Port budgets
 The budgets below are the specification's. They count from the mean clock
 arrival at the block's registers, so your launching and capturing registers
 are assumed to see the clock when the block's registers do. Balance your tree
-so that the block's ``clk`` pin is reached 466.9 ps (SS), 355.1 ps (TT) and
-292.9 ps (FF) ahead of the registers that talk to the block, and ``pclk``
-192.2, 145.0 and 118.8 ps ahead. Every input is driven by ``BUFx4_ASAP7_75t_R``
+so that the block's ``clk`` pin is reached 507.9 ps (SS), 389.2 ps (TT) and
+322.9 ps (FF) ahead of the registers that talk to the block, and ``pclk``
+137.3, 98.7 and 77.9 ps ahead. Every input is driven by ``BUFx4_ASAP7_75t_R``
 and every output carries 10 fF. The minimum delay of every budget is 0.
 
 .. list-table::
@@ -217,56 +230,156 @@ and every output carries 10 fF. The minimum delay of every budget is 0.
      - 2,000
 
 In the package's SDC, each budget names its reference register with
-``-reference_pin``:
-``u_warp.u_vectors.g_slot[0].g_block[5].stored[6]$_DFF_P_/CLK`` for ``clk``
-and ``u_apb.strip_height[6]$_DFFE_PP_/CLK`` for ``pclk``. They are the registers
-nearest the mean arrival at all three corners. A timer without
-``-reference_pin`` can add the corner's mean from the table above to each
-delay. ``rst_n`` and ``presetn`` are bounded to one period of their clock
-from the pin (694 ps and 10,000 ps) and have no hold check, because each
-enters a synchronizer.
+``-reference_pin``. The SDC of each mode and corner names the register
+nearest that corner's mean arrival, found on the routed level with that
+corner alone, as sign-off does, and gives the mean in a comment above the
+budgets. A timer without ``-reference_pin`` can add that mean to each delay.
+At the top, the functional and the scan-shift SDC of one corner name
+different registers for ``clk``, each nearest the mean of its own session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Corner
+     - Mode
+     - Reference pin
+     - Mean arrival (ps)
+   * - ``dnr_top``
+     - ``clk``
+     - SS
+     - functional
+     - ``u_warp.u_vectors.g_slot[1].g_block[7].stored[4]$_DFF_P_/CLK``
+     - 507.8
+   * - ``dnr_top``
+     - ``clk``
+     - SS
+     - scan shift
+     - ``u_out.g_entry[1].value[40]$_DFF_P_/CLK``
+     - 507.9
+   * - ``dnr_top``
+     - ``clk``
+     - TT
+     - functional
+     - ``u_collect.g_tile[9].g_beat[6].slice[5]$_DFF_P_/CLK``
+     - 389.1
+   * - ``dnr_top``
+     - ``clk``
+     - TT
+     - scan shift
+     - ``u_feed.g_tile[2].act[2]$_DFF_P_/CLK``
+     - 389.2
+   * - ``dnr_top``
+     - ``clk``
+     - FF
+     - functional
+     - ``u_out.pix_data[16]$_DFF_P_/CLK``
+     - 322.9
+   * - ``dnr_top``
+     - ``clk``
+     - FF
+     - scan shift
+     - ``u_feed.g_tile[2].word[52]$_DFF_P_/CLK``
+     - 322.9
+   * - ``dnr_top``
+     - ``pclk``
+     - SS
+     - both
+     - ``u_apb.irq_q$_DFF_P_/CLK``
+     - 137.3
+   * - ``dnr_top``
+     - ``pclk``
+     - TT
+     - both
+     - ``u_cdc.u_readback.readback_word[48]$_DFF_P_/CLK``
+     - 98.7
+   * - ``dnr_top``
+     - ``pclk``
+     - FF
+     - both
+     - ``u_cdc.u_readback.readback_word[97]$_DFF_P_/CLK``
+     - 77.9
+   * - ``dnr_tile``
+     - ``clk``
+     - SS
+     - both
+     - ``g_lane[10].u_lane.hold[15]$_DFF_P_/CLK``
+     - 231.2
+   * - ``dnr_tile``
+     - ``clk``
+     - TT
+     - both
+     - ``g_lane[10].u_lane.hold[30]$_DFF_P_/CLK``
+     - 160.4
+   * - ``dnr_tile``
+     - ``clk``
+     - FF
+     - both
+     - ``g_lane[2].u_lane.hold[0]$_DFF_P_/CLK``
+     - 121.0
+
+``rst_n`` and ``presetn`` are bounded to one period of their clock from the
+pin (694 ps and 10,000 ps) and have no hold check, because each enters a
+synchronizer.
 
 Timing the package
 ------------------
 
-Time the block from the package and the kit's libraries, one corner a session:
-read the kit's standard-cell Liberty of the corner, the two SRAM views and
-``dnr_tile/dnr_tile_CORNER.lib``, then ``dnr_top/dnr_top.v`` (top module
-``dnr_top``), ``dnr_top/dnr_top.spef`` and the mode's SDC. The SDC propagates
-the clocks through the routed tree. Sign-off gave these worst slacks, and the
-package's own run agrees within 1.0 ps (``runs/handoff_timing.rst``).
+Time the block from the package and the kit's libraries, one corner and mode
+a session. Read the kit's standard-cell Liberty of the corner, the two SRAM
+views and ``dnr_tile/dnr_tile_CORNER.lib``, then ``dnr_top/dnr_top.v`` (top
+module ``dnr_top``), ``dnr_top/dnr_top.spef`` and the SDC of the mode and
+corner (``dnr_top/dnr_top_func_ss.sdc`` for functional timing at SS). The SDC
+propagates the clocks through the routed tree. Sign-off and the package's
+timing run, which reads the package this way, gave these worst slacks (run
+record Timing of the hand-off package, section Result). All 16 slacks that
+the run compares, setup and hold at SS and FF of both modes and levels, agree
+within 1.8 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Mode
-     - Setup at SS (ps)
-     - Hold at FF (ps)
+     - Setup at SS, sign-off (ps)
+     - Setup at SS, package (ps)
+     - Hold at FF, sign-off (ps)
+     - Hold at FF, package (ps)
    * - ``dnr_top``
      - functional
-     - +28.1
-     - +7.9
+     - +23.6
+     - +23.7
+     - +7.4
+     - +7.4
    * - ``dnr_top``
      - scan shift
-     - +6,779.5
-     - +7.9
+     - +6,928.6
+     - +6,928.6
+     - +7.4
+     - +7.4
    * - ``dnr_tile``
      - functional
-     - +23.9
-     - +5.7
+     - +26.8
+     - +26.8
+     - +8.3
+     - +8.3
    * - ``dnr_tile``
      - scan shift
-     - +7,727.9
-     - +5.7
+     - +7,754.2
+     - +7,754.2
+     - +8.3
+     - +8.3
 
 Two settings of your timer matter. The kit's clock gate passes a rising edge
 only under a condition on its enables, so in scan shift, where the gates'
 test enable is held high, some timers leave the gated registers untimed.
 Remove that condition in a run-time copy of the register libraries, as the
 package's run does. Sign-off also takes a gate's inputs one by one. A timer
-that counts inputs switching together reads the tiles' adders up to 15 ps
-slower.
+that counts inputs switching together reads the tiles' adders slower. In the
+flat timing of the same build, counting them together took the worst setup
+slack at SS from +26.6 to +16.1 ps, and the worst path became an adder path
+of tile 14.
 
 Resets
 ------
@@ -315,7 +428,11 @@ number of flops in the count below.
      - ``clk``
      - 2,709
      - inverted
-   * - 16 to 18, the top's core logic
+   * - 16 and 17, the top's core logic
+     - ``clk``
+     - 2,929
+     - inverted
+   * - 18, the top's core logic
      - ``clk``
      - 2,928
      - not inverted
@@ -324,9 +441,10 @@ number of flops in the count below.
      - 249
      - inverted
 
-A full load of the longest chain takes 2,928 shift cycles. The project's
-scan-shift check shifted 65,643 bits through all 20 chains of the final
-netlists with no mismatch.
+A full load of the longest chain takes 2,929 shift cycles. The project's
+scan-shift check shifted 65,681 bits through all 20 chains of the final
+netlists with no mismatch, and no SRAM was clocked or enabled during the
+shift.
 
 Hold ``test_mode`` high through every scan test, in capture as in shift.
 While it is high, the chip enable and the write enable of all 19 SRAMs are
@@ -349,16 +467,16 @@ Power
      - Share of full load
      - SRAMs, estimate (mW)
    * - full load (``workload``)
-     - 150.2
+     - 150.6
      - 100%
      - 11.5
    * - idle (``idle``)
-     - 13.4
-     - 8.9%
+     - 13.6
+     - 9.1%
      - 2.4
    * - half rate (``halfrate``)
-     - 81.2
-     - 54.0%
+     - 81.5
+     - 54.1%
      - 6.9
 
 The figures come from the testbench's activity on the final netlists and
@@ -367,15 +485,15 @@ parasitics of both levels (``make power-figures``), and the package's
 allows at most 15% at idle and 60% at half rate, for the standard cells. The
 SRAMs' figure rests on their typical-only views and is an estimate. Each
 SRAM is clocked through a clock gate of its own only in cycles in which it
-is selected, so at idle the SRAMs draw little more than their 2.4 mW of
-leakage, where in release 1.0, with every clock pin charged on every edge,
-they drew 76.1 mW.
+is selected, so at idle the SRAMs draw only their leakage, 0.129 mW each.
 
 Model
 -----
 
-``model/dnr_model.py`` computes a strip bit for bit as the block does.
-``python3 model/dnr_model.py model/cases/workload`` recomputes the
+``model/dnr_model.py`` computes a strip bit for bit as the block does. The
+package carries the vectors of seven cases: ``workload``, ``halfrate``,
+``backpressure``, ``warp``, ``requant``, ``reset`` and ``row`` (a strip of
+one row, 64 pixels wide). ``python3 model/dnr_model.py model/cases/workload`` recomputes the
 ``workload`` case and compares it with the case's output vectors, which the
 block's testbench reproduced bit for bit on the RTL and the netlists.
 ``python3 model/gen_cases.py --check --out model/cases`` writes every case
