@@ -2,11 +2,103 @@ Worst paths at sign-off
 =======================
 
 These are the worst setup path at SS and the worst hold path at FF of each
-level and mode, read from the whole sign-off runs of the final layouts
-(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of each run), those of
-``make signoff`` at commit 7505d82 (``make_signoff.rst``).
-Times are in ps. The clock columns give the launch register's clock arrival
-and the capture register's, each at its own side of the check.
+level and mode, read from the whole sign-off runs
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of each run). Times are
+in ps.
+
+Current layouts
+---------------
+
+The run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+5b85251, which built both levels from nothing and laid the top out again
+for the reset mend of the APB slave and the pulse crossings. The top's
+verdict in that run failed on its record alone (716 excepted endpoints
+against 712 recorded), and every timing check of both levels passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 8 30 8 38
+
+   * - Level
+     - Mode
+     - Check
+     - Start and end
+     - Slack
+     - What dominates
+   * - tile
+     - func
+     - setup, SS
+     - ``u_requant_odd.operand_scale[3]`` to
+       ``u_requant_odd.low_product[22]``
+     - +26.8
+     - 18 cells of the odd requantizer's operand multiplier after the
+       launch register (603 ps from its clock pin to ``D``), three of them
+       full adders. The launch register's clock comes through the operand
+       clock gate at 252 ps and the capture register's through the product
+       clock gate at 216 ps, 25 ps of skew once 10.6 ps of reconvergence
+       pessimism is returned.
+   * - tile
+     - func
+     - hold, FF
+     - ``g_lane[12].u_lane.weight[2]`` to ``g_lane[12].u_lane.weight[4]/SI``
+     - +8.3
+     - A scan hop with no logic (23.5 ps from the clock pin to ``SI``)
+       between two registers behind the lane's weight clock gate and the
+       same buffer. The derates leave 21.1 ps between the launch's early
+       clock and the capture's late clock, and reconvergence pessimism
+       returns 20.8 ps of it.
+   * - tile
+     - shift
+     - setup, SS
+     - ``act_data[3]`` to ``g_lane[6].u_lane.act[3]``
+     - +7,754.2
+     - The tester's 2,000 ps budget on the input, counted from the
+       reference register's clock at 253 ps, and three buffers (143 ps),
+       against a 10,000 ps shift period.
+   * - tile
+     - shift
+     - hold, FF
+     - ``g_lane[12].u_lane.weight[2]`` to ``g_lane[12].u_lane.weight[4]/SI``
+     - +8.3
+     - The same scan hop as in the functional mode.
+   * - top
+     - func
+     - setup, SS
+     - ``s_pix_tdata[18]`` to ``u_pix_in.m_tdata[18]``
+     - +23.6
+     - The input budget of 312 ps counts from the reference register's late
+       clock at 548 ps, and the input stage's register captures on an early
+       clock at 476 ps, through the three clock cells that the timing ECO
+       made SLVT. The 247 ps after the budget pass the input buffer, an
+       AO32 gate and three hold buffers (92 ps).
+   * - top
+     - func
+     - hold, FF
+     - ``u_warp.u_blend.far_right_part[2][0]`` to
+       ``u_warp.u_blend.near_right_part[2][10]/SI``
+     - +7.4
+     - A scan hop with no logic (23.7 ps) between two registers behind the
+       blend's step clock gate and one leaf buffer. The derates on the
+       shared clock leave 45.5 ps of early and late spread, and
+       reconvergence pessimism returns 44.5 ps of it.
+   * - top
+     - shift
+     - setup, SS
+     - ``apb_paddr[3]`` to ``u_apb.readback_addr[0]``
+     - +6,928.6
+     - The tester's 2,000 ps budget on the APB input, counted from the
+       ``pclk`` reference at 148 ps, then the input buffer and 14 cells of
+       the APB address decode (987 ps), against a 10,000 ps shift period.
+   * - top
+     - shift
+     - hold, FF
+     - ``u_warp.u_blend.far_right_part[2][0]`` to
+       ``u_warp.u_blend.near_right_part[2][10]/SI``
+     - +7.4
+     - The same scan hop as in the functional mode.
+
+Earlier layouts
+---------------
 
 Release 1.1 changed the top alone. Its worst paths, from the release run
 of the top on the release 1.1 layout:
@@ -42,7 +134,9 @@ of the top on the release 1.1 layout:
      - The APB address decode and read multiplexer, behind six buffers from
        the north pins, against the 2,000 ps budget of scan shift.
 
-The tables below are those of release 1.0.
+The table below is that of release 1.0, from the whole sign-off runs of
+``make signoff`` at commit 7505d82 (run record make signoff from a fresh
+clone).
 
 .. list-table::
    :header-rows: 1
@@ -121,18 +215,19 @@ The tables below are those of release 1.0.
 What would be tried next
 ------------------------
 
-- Tile setup: the multiplier's partial products feed a ripple of full
-  adders. A carry-save tree with one fast adder at the end, or a tap on the
-  clock of ``product`` about 20 ps later than that of ``weight``, would gain
-  the most.
-- Tile hold: scan hops between a register before a clock gate and one
-  behind it carry the gate's delay as skew. Stitching each chain segment
-  within one gated group, or a delay cell on ``SI`` where it crosses, would
-  add margin without touching the functional paths.
-- Top setup: the output staging bank's clock arrives 65 ps before the
-  collector's registers. Hanging the memory's clock pin on a later leaf, or
-  moving the collector's write address register beside the band, would gain
-  setup margin and remove the hold buffers on the same wires.
-- Top hold: the same as the tile's, for the warp's scan segments.
+- Tile setup: the requantizers' operand multipliers and the lanes'
+  multipliers hold the five worst paths (+26.8 to +28.7 ps). Their partial
+  products feed a ripple of full adders, so a carry-save tree with one fast
+  adder at the end would gain the most. A later tap for the product clock
+  gates would give back part of the 25 ps of skew.
+- Hold at both levels: the worst hops run within one gated group, where
+  reconvergence returns nearly all of the derates' spread, so their 24 ps
+  of data against the 8 ps uncertainty and the flop's hold time sets them.
+  A delay cell on ``SI`` of the tightest hops would add margin without
+  touching the functional paths.
+- Top setup: the worst stream input's register captures 72 ps before the
+  reference register's late clock. A later leaf for the input stage's
+  registers, or one hold buffer fewer where hold at FF allows it, would
+  gain the most.
 - Shift setup has over 6.9 ns to spare at both levels, and nothing is
   planned there.
