@@ -9,10 +9,9 @@ behaviour at the ports and the registers is specified in the interface
 specification (``doc/interface.rst``, which the package carries too).
 
 The figures in this guide come from ``make signoff SIGNOFF_FLAGS=--release``
-on a clean clone of commit 5b85251, which signs off both levels and makes the
-power figures, the flat timing and the package. The package's constraints and
-timing figures come from the package made again on that build, with an SDC
-for each mode and corner, and timed in OpenSTA.
+on a clean clone of commit d34b3ef (release 1.2), which signs off both levels
+and makes the power figures, the flat timing and the package, with an SDC
+for each mode and corner, timed in OpenSTA.
 
 Package
 -------

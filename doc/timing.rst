@@ -382,7 +382,7 @@ on ``wt_in``, against +179 ps flat. The two hops between rows of the field
 and +131 ps flat. The table is that of release 1.0. On the release 1.1 top,
 whose tiles' own flops come later against the top's registers, the hop
 around the keep-out meets setup with +142.5 ps flat, and the two hops
-between rows with +141.1 ps and +165.3 ps. On the release 1.2 candidate,
-whose tiles are balanced again on the routed wires, they meet it with
-+197.9 ps, +173.1 ps and +201.8 ps flat, and the chain's worst hop hold is
-+45.5 ps.
+between rows with +141.1 ps and +165.3 ps. In release 1.2, whose tiles are
+balanced again on the routed wires, they meet it with +198.3 ps, +173.7 ps
+and +230.5 ps flat, and the chain's worst hop hold is +44.0 ps (tile 12 to
+tile 13), from the flat timing of the release run at d34b3ef.

@@ -529,3 +529,43 @@ this file give the causes and fixes.
      -
      -
      -
+   * - bench runs ``reset_events`` and ``apb_reset`` on the RTL before and after the reset mend (``reset_mend.rst``)
+     - 70319a6, and a87cb2e
+     - top (RTL)
+     - before: BENCH FAIL in both (``DONE`` lost in 6 of 6 strips, ``FRAMING`` in 8 of 9, 52 APB accesses completed at the fourth edge after ``presetn`` fell); after: BENCH PASS
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, top laid out for the reset mend (``reset_mend.rst``)
+     - 5b85251
+     - tile and top
+     - tile PASS; top FAIL on the record alone (excepted endpoints 716 against 712); package timing 15 of 16 within 13.9 ps
+     - +26.8 / +23.6
+     - 0
+     - +7.4 / +7.4
+     - 0
+     - 0
+     - 2,350 / 6,076
+   * - package timing with constraints for each corner, in OpenSTA, on that build (``handoff_timing.rst``)
+     - 77b4eab and 13e84e2 on 5b85251
+     - tile and top
+     - 16 of 16 slacks within 1.8 ps of sign-off
+     - +26.8 / +23.7
+     - 0
+     - +7.4 / +7.4
+     -
+     -
+     -
+   * - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, release 1.2 (``reset_mend.rst``, ``release_1.2.txt``)
+     - d34b3ef
+     - tile and top
+     - tile PASS, top PASS, every own step passed; package timing 16 of 16 within 1.8 ps
+     - +26.8 / +23.6
+     - 0
+     - +7.4 / +7.4
+     - 0
+     - 0
+     - 2,350 / 6,076

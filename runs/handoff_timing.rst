@@ -145,8 +145,8 @@ The run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
 top laid out again, with the two hand-off changes that follow 5b85251
 (constraints for each corner, sessions in OpenSTA) then applied to the clone
 and ``make views handoff-timing handoff-compare`` run again on its build.
-A clean-clone run of a commit that carries both changes has yet to confirm
-these figures. Against the sign-off runs of both levels in the same build, in
+The clean-clone release run of d34b3ef, which carries both changes, gave
+the same 16 figures to the tenth. Against the sign-off runs of both levels in the same build, in
 ps (``build/handoff_timing/compare.txt``):
 
 .. list-table::

@@ -1,13 +1,20 @@
 Release 1.2
 ===========
 
-Release 1.2 is not declared. Its candidate, commit d9850cc, takes out most
-of the repair cells that release 1.1 carried, at their causes. It misses
-two of the release's targets, the top's setup and the standard-cell power,
-and the top's sign-off record still holds a stale power figure, so release
-1.1 at cff59cd stays the signed-off release. The function, the RTL, the outlines
-and the floorplan are those of release 1.1. The 1.1 classes of repair cells
-and their power are recorded in ``repair_cells.rst``.
+Release 1.2 is declared at d34b3ef. It takes out most of the repair cells
+that release 1.1 carried, at their causes, and carries the reset mend of
+the APB slave and the pulse crossings (``reset_mend.rst``), for which the top
+was laid out again. The outlines and the floorplan are those of release 1.1.
+The clean-clone release run of d34b3ef gave SIGNOFF PASS at both levels with
+the release bars and passed every step of the project's own
+(``release_1.2.txt``). Of the release's targets, the standard-cell power at
+full load is missed: 150.591 mW against 150.0 mW, after the attempts under
+Targets of this release, whose best was 150.245 mW on the candidate d9850cc.
+The tiles hold 90% of it, in their flops, logic and clock trees. The
+sections below record the candidate d9850cc, which the release differs from
+only in the reset mend and the hand-off's constraints and timing; the 1.1
+classes of repair cells and their power are recorded in
+``repair_cells.rst``.
 
 Causes and fixes
 ----------------

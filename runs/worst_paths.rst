@@ -13,7 +13,9 @@ The run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
 5b85251, which built both levels from nothing and laid the top out again
 for the reset mend of the APB slave and the pulse crossings. The top's
 verdict in that run failed on its record alone (716 excepted endpoints
-against 712 recorded), and every timing check of both levels passed.
+against 712 recorded), and every timing check of both levels passed. The
+clean-clone release run of d34b3ef (release 1.2) built the same layouts,
+DEF for DEF, and gave the same slacks.
 
 .. list-table::
    :header-rows: 1
