@@ -210,7 +210,7 @@ the bench runs `reset_events` and `apb_reset`, which failed without it
 ## Using the repository
 
 You need the installed `signoff` command (the project's sign-off), Python 3
-with NumPy and pytest, the open tools of the flow (OpenROAD, KLayout) and the
+with NumPy and pytest, the open tools of the flow (OpenROAD, OpenSTA, KLayout) and the
 synthesis, layout, simulation and equivalence tools that `tools/README.rst`
 lists with their versions and steps. `make` builds every result from the
 committed files into `build/`.
