@@ -16,3 +16,8 @@ bench_build = poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -
 
 # bench_run(folder): the compiled testbench
 bench_run = $(1)/obj/bench
+
+# simulate_random_start(files, top, module, draw): simulation in which every
+# instance of module runs in two states from a start state drawn at random by
+# the number draw, and the rest in four states
+simulate_random_start = poppy sim -f $(1) --top $(2) --seed 1 --two-state=random:$(4) --two-state-module $(3)
