@@ -134,6 +134,11 @@ a simulation past its time limit) fails. Outputs go to ``build/checks/``.
    * - ``reset-check``
      - RTL of the top and its tiles, then both synthesized netlists
      - no control output is unknown after reset
+   * - ``reset-start``
+     - RTL of the top and its tiles
+     - from an unknown start and from 8 random starts, every register reads
+       its reset value after both resets, ``apb_irq`` stays low with nothing
+       sent, and a misplaced hidden-state transfer sets ``FRAMING``
    * - ``tile-mix``
      - DEF of the tile's last database
      - SLVT at most 28% of cells, at least 95% of flops behind clock gates,
@@ -261,6 +266,62 @@ Each control output is read at every falling edge of its own clock:
 One unknown value fails the check, and the log lists each output that was
 unknown and in how many cycles. The data outputs (``m_pix_tdata``,
 ``m_hid_tdata``, ``apb_prdata``) and ``scan_out`` are not checked.
+
+Reset start
+-----------
+
+The reset start check asks of both resets what the reset check does not:
+that the state that they leave behaves as the interface specification says.
+It runs the RTL of the top nine times, once in four states from a state in
+which every register is unknown, and eight times with ``dnr_top`` in two
+states from a start drawn at random (draws 1 to 8). The resets follow the
+reset check's steps, and the streams stay idle but for one transfer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Passes when
+   * - 10 ``pclk`` cycles after ``rst_n`` is released, read all 13
+       registers
+     - each reads its reset value of the register table, with ``STATUS``
+       at 0 and ``WDATA0`` to ``WDATA3`` at 0
+   * - write 0x3 to ``IRQ_ENABLE``, and watch ``apb_irq`` for 100 ``pclk``
+       cycles
+     - ``apb_irq`` is low at every falling edge of ``pclk``, and
+       ``IRQ_STATUS`` then reads 0
+   * - write ``CMD.START``
+     - ``STATUS`` reads 0x1 (``ARMED``) five ``pclk`` cycles later
+   * - send one ``s_hid`` transfer with ``tuser`` and ``tlast`` low, at row
+       0 and column 0 of a strip, where ``tuser`` must be high
+     - ``apb_irq`` rises within 20 ``pclk`` cycles, and ``IRQ_STATUS`` reads
+       0x2 (``FRAMING`` alone)
+
+Every access must complete without ``apb_pslverr`` within 2,000 wait
+states. A run fails on any of these, on a simulator exit other than 0, and
+on a log without exactly one verdict line. The runs go four side by side,
+and their figures are in ``runs/reset_start.rst``.
+
+The case ``reset-start-case-hid-framing`` removes the reset of the warp
+unit's hidden-state framing flag (``hid_framing_q`` in ``rtl/dnr_warp.sv``)
+from a copy of the RTL and must fail. In its four-state run the flag leaves
+the reset unknown, and at the next edge so does the queue of the crossing
+that carries framing events to ``pclk``, since a condition on an unknown
+value is taken as false. No later framing event crosses, so the misplaced transfer leaves
+``FRAMING`` clear and the run fails. Its random start 8 reads ``FRAMING``
+set with nothing sent, and its other seven random starts pass. Read from the
+RTL, the flag is written at every ``clk`` edge before the core's reset acts,
+so it carries a 1 into the reset only when the drawn state makes a misplaced
+transfer at the last such edge. The random starts alone are thus a weak test
+of such a fault; the four-state run fails it without depending on a draw.
+
+The check runs the RTL only, and reads neither the data outputs nor
+``scan_out``. The fault in the case has a second effect that no test here
+looks for: a misplaced hidden-state transfer that the warp unit takes at the
+last ``clk`` edge before the core's reset acts sets ``FRAMING`` as the core
+leaves the reset, where the design drops it. For a transfer accepted at the
+first to third edge after ``rst_n`` falls, the interface specification
+allows either outcome.
 
 Vt and clock gating
 -------------------

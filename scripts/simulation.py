@@ -48,9 +48,9 @@ def write_cell_models(folder, flavours):
 
 
 # Run a simulation, keep its output in the log and echo the testbench's own
-# lines. Returns the exit status, the lines with the prefix, and whether the
-# time limit ended it.
-def run(command, log, prefix, limit):
+# lines unless echo is off. Returns the exit status, the lines with the
+# prefix, and whether the time limit ended it.
+def run(command, log, prefix, limit, echo=True):
     lines = []
     with open(log, "w") as record:
         process = subprocess.Popen(command, shell=True, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -67,7 +67,8 @@ def run(command, log, prefix, limit):
             for line in process.stdout:
                 record.write(line)
                 if line.startswith(prefix):
-                    print(line.rstrip(), flush=True)
+                    if echo:
+                        print(line.rstrip(), flush=True)
                     lines.append(line.rstrip())
             status = process.wait()
         finally:

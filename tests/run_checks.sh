@@ -103,6 +103,8 @@ run_step tile-scan make tile-scan
 run_step top-scan make top-scan
 run_step top-scan-case-test-mode-low expect_failure '^scan shift: FAIL, .* enabled edges' make top-scan-case-test-mode-low
 run_step reset-check make reset-check
+run_step reset-start make reset-start
+run_step reset-start-case-hid-framing expect_failure '^reset start: FAIL four-state:' make reset-start-case-hid-framing
 run_step tile-mix make tile-mix
 run_step top-mix make top-mix
 
