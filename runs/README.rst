@@ -539,6 +539,16 @@ this file give the causes and fixes.
      -
      -
      -
+   * - reset start check of the RTL, and its case without the reset of the hidden-state framing flag (``reset_start.rst``)
+     - d16b419
+     - top (RTL)
+     - PASS in 9 of 9 runs; the case FAIL in its four-state run and in random start 8 of 8
+     -
+     -
+     -
+     -
+     -
+     -
    * - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, top laid out for the reset mend (``reset_mend.rst``)
      - 5b85251
      - tile and top
