@@ -77,7 +77,8 @@
       "+test=warp",
       "+test=resets",
       "+test=reset_events",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=held_framing"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1841,6 +1841,116 @@ module dnr_top_tb;
     check_readback(5, memory_word(5, 1'b1));
   endtask
 
+  // Strips of the held-framing runs, and the transfers that a port has taken
+  localparam int HELD_WIDTH = 64;
+  localparam int HELD_HEIGHT = 128;
+  localparam int HELD_VECTORS = (HELD_WIDTH / 16) * (HELD_HEIGHT / 16);
+
+  bit held_lost;
+  int held_lost_count = 0;
+
+  function automatic longint held_accepted(input int port);
+    case (port)
+      0:       return pix_source.accepted;
+      1:       return hid_source.accepted;
+      default: return mv_source.accepted;
+    endcase
+  endfunction
+
+  // A misplaced transfer that an input buffer still holds when a core reset acts. The port's sender offers
+  // its stream at every cycle, and so does s_mv beside it, while the third stream sends nothing, so that the
+  // strip stalls and the port stops after taken transfers. Transfer faulty, the last or the one before it in
+  // the input buffer, carries tuser high at column 1 or tlast high at column 0 of its row. 100 cycles into the
+  // stall rst_n falls for 30 cycles, and FRAMING must then be set, since the transfer came long before the fall.
+  task automatic held_framing_trial(input int port, input int taken, input int faulty, input bit user_fault);
+    string  name;
+    int     row_length;
+    int     beats;
+    longint pix_before;
+    longint hid_before;
+    case (port)
+      0:       name = "s_pix";
+      1:       name = "s_hid";
+      default: name = "s_mv";
+    endcase
+    row_length = port == 2 ? HELD_WIDTH / 16 : HELD_WIDTH;
+    beats = taken + 2 * row_length;
+    begin_phase($sformatf("core reset with %s transfer %0d (%s high) in the input buffer", name, faulty,
+                          user_fault ? "tuser" : "tlast"));
+    enable_sources(1'b0);
+    pix_source.clear();
+    hid_source.clear();
+    mv_source.clear();
+    expect_strips(0);
+    for (int index = 0; index < beats; index++) begin
+      logic last;
+      logic user;
+      last = (index % row_length) == row_length - 1;
+      user = index == 0;
+      if (index == faulty) begin
+        if (user_fault) begin
+          user = 1'b1;
+        end else begin
+          last = 1'b1;
+        end
+      end
+      case (port)
+        0:       pix_source.push(32'(index) * 32'h0101_0101, last, user);
+        1:       hid_source.push({32'(index), ~32'(index)}, last, user);
+        default: mv_source.push(32'h0000_0000, last, user);
+      endcase
+    end
+    if (port != 2) begin
+      for (int index = 0; index < HELD_VECTORS; index++) begin
+        mv_source.push(32'h0000_0000, (index % (HELD_WIDTH / 16)) == HELD_WIDTH / 16 - 1, index == 0);
+      end
+    end
+    pix_before = pix_sink.transfers;
+    hid_before = hid_sink.transfers;
+    pix_source.enable = port == 0;
+    hid_source.enable = port == 1;
+    mv_source.enable = 1'b1;
+
+    // Wait for the stall, then check that it holds for 100 cycles
+    for (int wait_count = 0; wait_count < 5000 && held_accepted(port) < taken; wait_count++) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+    if (held_accepted(port) != taken) begin
+      error($sformatf("%s took %0d transfers before the stall, not %0d", name, held_accepted(port), taken));
+    end
+    core_reset_after(0);
+    enable_sources(1'b0);
+    pix_source.clear();
+    hid_source.clear();
+    mv_source.clear();
+    if (pix_sink.transfers != pix_before || hid_sink.transfers != hid_before) begin
+      error("an output transfer came from a strip that had no pixel row or no hidden state");
+    end
+    expect_event(IRQ_FRAMING, $sformatf("%s transfer %0d, %s high, held %0d cycles before rst_n fell", name,
+                                        faulty, user_fault ? "tuser" : "tlast", 100), held_lost);
+    held_lost_count += int'(held_lost);
+  endtask
+
+  // The warp unit takes ten hidden rows ahead of pixel row 0, the pixel ring six rows, and the vector buffer two
+  // block rows, and each input buffer two transfers more.
+  task automatic run_held_framing();
+    arm();
+    load_weights(1'b0);
+    apb_write(REG_STRIP, STRIP_NARROW | 32'(HELD_HEIGHT));
+    apb_expect(REG_STRIP, STRIP_NARROW | 32'(HELD_HEIGHT));
+    apb_write(REG_IRQ_STATUS, IRQ_DONE | IRQ_FRAMING);
+    apb_expect(REG_IRQ_STATUS, 32'h0);
+    apb_write(REG_IRQ_ENABLE, IRQ_FRAMING);
+    held_framing_trial(1, 10 * HELD_WIDTH + 2, 10 * HELD_WIDTH + 1, 1'b1);
+    held_framing_trial(1, 10 * HELD_WIDTH + 2, 10 * HELD_WIDTH, 1'b0);
+    held_framing_trial(0, 6 * HELD_WIDTH + 2, 6 * HELD_WIDTH + 1, 1'b1);
+    held_framing_trial(0, 6 * HELD_WIDTH + 2, 6 * HELD_WIDTH, 1'b0);
+    held_framing_trial(2, 2 * (HELD_WIDTH / 16) + 2, 2 * (HELD_WIDTH / 16) + 1, 1'b1);
+    held_framing_trial(2, 2 * (HELD_WIDTH / 16) + 2, 2 * (HELD_WIDTH / 16), 1'b0);
+    note($sformatf("FRAMING lost in %0d of 6 core resets", held_lost_count));
+  endtask
+
   // Each run is a process of its own, started by the main process below
   typedef enum int {
     NO_RUN,
@@ -1850,7 +1960,8 @@ module dnr_top_tb;
     WARP_RUN,
     RESETS_RUN,
     RESET_EVENTS_RUN,
-    APB_RESET_RUN
+    APB_RESET_RUN,
+    HELD_FRAMING_RUN
   } run_t;
 
   run_t run_selected = NO_RUN;
@@ -1898,6 +2009,12 @@ module dnr_top_tb;
     run_finished = 1'b1;
   end
 
+  initial begin : held_framing_run
+    wait (run_selected == HELD_FRAMING_RUN);
+    run_held_framing();
+    run_finished = 1'b1;
+  end
+
   // Run selection, power-up and verdict
   initial begin : main
     string test;
@@ -1942,6 +2059,10 @@ module dnr_top_tb;
       "apb_reset": begin
         name = "row";
         run = APB_RESET_RUN;
+      end
+      "held_framing": begin
+        name = "row";
+        run = HELD_FRAMING_RUN;
       end
       default: begin
         fail($sformatf("unknown test %s", test));
