@@ -9,9 +9,8 @@ module dnr_linebuf_pixel (
   input  logic        strip_narrow,
   input  logic [10:0] stage_rows,
   input  logic        in_valid,
-  input  logic [33:0] in_data,
+  input  logic [31:0] in_data,
   output logic        in_ready,
-  output logic        framing,
   output logic [10:0] rows,
   output logic        wr_valid,
   output logic [7:0]  wr_addr,
@@ -69,14 +68,11 @@ module dnr_linebuf_pixel (
       row <= '0;
       slot <= '0;
       row_open <= 1'b0;
-      framing <= 1'b0;
     end else begin
       column <= column_next;
       row <= row_next;
       slot <= slot_next;
       row_open <= {1'b0, row_next} < {1'b0, stage_rows} + 12'd6;
-      framing <= accept && ((in_data[33] != ((row == 11'd0) && (column == 7'd0))) ||
-                            (in_data[32] != row_end));
     end
   end
 

@@ -12,12 +12,15 @@ module dnr_seq_strip (
   input  logic        pix_transfer,
   input  logic        hid_transfer,
   input  logic        mv_transfer,
+  input  logic        pix_tlast,
+  input  logic        pix_tuser,
+  input  logic        hid_tlast,
+  input  logic        hid_tuser,
+  input  logic        mv_tlast,
+  input  logic        mv_tuser,
   input  logic        pix_row_seen,
   input  logic        hid_row_seen,
   input  logic        pix_in_valid,
-  input  logic        pix_framing,
-  input  logic        hid_framing,
-  input  logic        mv_framing,
   output logic        pix_allow,
   output logic        hid_allow,
   output logic        mv_allow,
@@ -107,6 +110,24 @@ module dnr_seq_strip (
     end
   end
 
+  // The framing bits are read only beside the late handshake, so they need
+  // no reset.
+  logic pix_last_seen;
+  logic pix_user_seen;
+  logic hid_last_seen;
+  logic hid_user_seen;
+  logic mv_last_seen;
+  logic mv_user_seen;
+
+  always_ff @(posedge seen_clk) begin
+    pix_last_seen <= pix_tlast;
+    pix_user_seen <= pix_tuser;
+    hid_last_seen <= hid_tlast;
+    hid_user_seen <= hid_tuser;
+    mv_last_seen <= mv_tlast;
+    mv_user_seen <= mv_tuser;
+  end
+
   // Between strips the counts and the strip configuration follow the
   // registers, so that a strip start (which comes from the port pins) only
   // stops them.
@@ -137,6 +158,40 @@ module dnr_seq_strip (
       hid_left <= hid_left - {17'd0, hid_seen};
       mv_left <= mv_left - {9'd0, mv_seen};
     end
+  end
+
+  // check framing at the ports
+  // Each transfer is judged against the count as it is taken, ahead of the
+  // input buffers, so that a word still held there when a core reset acts has
+  // been judged. A strip is a whole number of rows and block rows, so a count
+  // of 1 modulo the row length marks each row's last transfer.
+  logic pix_first;
+  logic hid_first;
+  logic mv_first;
+  logic pix_row_last;
+  logic hid_row_last;
+  logic mv_row_last;
+  logic pix_misframed;
+  logic hid_misframed;
+  logic mv_misframed;
+
+  assign pix_row_last = strip_narrow ? (pix_left[5:0] == 6'd1) : (pix_left[6:0] == 7'd1);
+  assign hid_row_last = strip_narrow ? (hid_left[5:0] == 6'd1) : (hid_left[6:0] == 7'd1);
+  assign mv_row_last = strip_narrow ? (mv_left[1:0] == 2'd1) : (mv_left[2:0] == 3'd1);
+
+  // A load's words carry no framing.
+  assign pix_misframed = pix_seen && !loading &&
+                         ((pix_user_seen != pix_first) || (pix_last_seen != pix_row_last));
+  assign hid_misframed = hid_seen && ((hid_user_seen != hid_first) || (hid_last_seen != hid_row_last));
+  assign mv_misframed = mv_seen && ((mv_user_seen != mv_first) || (mv_last_seen != mv_row_last));
+
+  // mark each stream's first transfer
+  // The transfer that starts a strip clocks these flags while the block is
+  // still idle, so they need no reset.
+  always_ff @(posedge seen_clk) begin
+    pix_first <= idle || (pix_first && !pix_seen);
+    hid_first <= idle || (hid_first && !hid_seen);
+    mv_first <= idle || (mv_first && !mv_seen);
   end
 
   // open and close the ports
@@ -172,7 +227,7 @@ module dnr_seq_strip (
 
   assign run_next = busy_next && !start;
   assign quiet_next = {quiet[0], loading && !pix_allow && !pix_in_valid};
-  assign framing_next = pix_framing || hid_framing || mv_framing;
+  assign framing_next = pix_misframed || hid_misframed || mv_misframed;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -205,24 +205,24 @@ module dnr_top (
   assign hid_transfer = s_hid_tvalid && s_hid_tready;
   assign mv_transfer = s_mv_tvalid && s_mv_tready;
 
-  logic [33:0] pix_in_data;
+  logic [31:0] pix_in_data;
   logic        pix_in_valid;
   logic        pix_in_ready;
-  logic [65:0] hid_in_data;
+  logic [63:0] hid_in_data;
   logic        hid_in_valid;
   logic        hid_in_ready;
-  logic [33:0] mv_in_data;
+  logic [31:0] mv_in_data;
   logic        mv_in_valid;
   logic        mv_in_ready;
 
   dnr_axis_skid #(
-    .WIDTH (34)
+    .WIDTH (32)
   ) u_pix_in (
     .clk      (clk),
     .rst      (core_rst),
     .open     (!core_stop),
     .scan_en  (scan_en),
-    .s_tdata  ({s_pix_tuser, s_pix_tlast, s_pix_tdata}),
+    .s_tdata  (s_pix_tdata),
     .s_tvalid (s_pix_tvalid && pix_allow),
     .s_tready (pix_skid_ready),
     .m_tdata  (pix_in_data),
@@ -231,13 +231,13 @@ module dnr_top (
   );
 
   dnr_axis_skid #(
-    .WIDTH (66)
+    .WIDTH (64)
   ) u_hid_in (
     .clk      (clk),
     .rst      (core_rst),
     .open     (!core_stop),
     .scan_en  (scan_en),
-    .s_tdata  ({s_hid_tuser, s_hid_tlast, s_hid_tdata}),
+    .s_tdata  (s_hid_tdata),
     .s_tvalid (s_hid_tvalid && hid_allow),
     .s_tready (hid_skid_ready),
     .m_tdata  (hid_in_data),
@@ -246,13 +246,13 @@ module dnr_top (
   );
 
   dnr_axis_skid #(
-    .WIDTH (34)
+    .WIDTH (32)
   ) u_mv_in (
     .clk      (clk),
     .rst      (core_rst),
     .open     (!core_stop),
     .scan_en  (scan_en),
-    .s_tdata  ({s_mv_tuser, s_mv_tlast, s_mv_tdata}),
+    .s_tdata  (s_mv_tdata),
     .s_tvalid (s_mv_tvalid && mv_allow),
     .s_tready (mv_skid_ready),
     .m_tdata  (mv_in_data),
@@ -339,9 +339,6 @@ module dnr_top (
   logic         strip_run;
   logic [10:0]  run_height;
   logic         run_narrow;
-  logic         pix_framing;
-  logic         hid_framing;
-  logic         mv_framing;
   logic [10:0]  pix_rows;
   logic [10:0]  hid_rows;
   logic [6:0]   mv_rows;
@@ -389,12 +386,15 @@ module dnr_top (
     .pix_transfer       (pix_transfer),
     .hid_transfer       (hid_transfer),
     .mv_transfer        (mv_transfer),
+    .pix_tlast          (s_pix_tlast),
+    .pix_tuser          (s_pix_tuser),
+    .hid_tlast          (s_hid_tlast),
+    .hid_tuser          (s_hid_tuser),
+    .mv_tlast           (s_mv_tlast),
+    .mv_tuser           (s_mv_tuser),
     .pix_row_seen       (pix_row_seen),
     .hid_row_seen       (hid_row_seen),
     .pix_in_valid       (pix_in_valid),
-    .pix_framing        (pix_framing),
-    .hid_framing        (hid_framing),
-    .mv_framing         (mv_framing),
     .pix_allow          (pix_allow),
     .hid_allow          (hid_allow),
     .mv_allow           (mv_allow),
@@ -473,7 +473,7 @@ module dnr_top (
     .req_pidx     (wt_pidx),
     .load_start   (load_start),
     .load_valid   (pix_in_valid && loading),
-    .load_data    (pix_in_data[31:0]),
+    .load_data    (pix_in_data),
     .load_count   (load_count),
     .rb_req       (rb_req),
     .rb_addr      (rb_addr),
@@ -536,7 +536,6 @@ module dnr_top (
     .pix_in_valid      (pix_in_valid && !loading),
     .pix_in_data       (pix_in_data),
     .pix_in_ready      (pix_write_ready),
-    .pix_framing       (pix_framing),
     .pix_rows          (pix_rows),
     .ring_data         (ring_data),
     .pix_word          (pix_word),
@@ -562,21 +561,15 @@ module dnr_top (
     .cfg_narrow  (run_narrow),
     .cfg_height  (run_height),
     .strip_start (strip_start),
-    .hid_tdata   (hid_in_data[63:0]),
-    .hid_tlast   (hid_in_data[64]),
-    .hid_tuser   (hid_in_data[65]),
+    .hid_tdata   (hid_in_data),
     .hid_tvalid  (hid_in_valid && strip_run),
     .hid_tready  (warp_hid_ready),
-    .mv_tdata    (mv_in_data[31:0]),
-    .mv_tlast    (mv_in_data[32]),
-    .mv_tuser    (mv_in_data[33]),
+    .mv_tdata    (mv_in_data),
     .mv_tvalid   (mv_in_valid && strip_run),
     .mv_tready   (warp_mv_ready),
     .warp_row    (warp_row),
     .hid_rows    (hid_rows),
     .mv_rows     (mv_rows),
-    .hid_framing (hid_framing),
-    .mv_framing  (mv_framing),
     .go          (warp_go),
     .go_row      (warp_go_row),
     .out_valid   (warp_valid),

@@ -12,22 +12,16 @@ module dnr_warp (
   input  logic        strip_start,
 
   input  logic [63:0] hid_tdata,
-  input  logic        hid_tlast,
-  input  logic        hid_tuser,
   input  logic        hid_tvalid,
   output logic        hid_tready,
 
   input  logic [31:0] mv_tdata,
-  input  logic        mv_tlast,
-  input  logic        mv_tuser,
   input  logic        mv_tvalid,
   output logic        mv_tready,
 
   input  logic [10:0] warp_row,
   output logic [10:0] hid_rows,
   output logic [6:0]  mv_rows,
-  output logic        hid_framing,
-  output logic        mv_framing,
 
   input  logic        go,
   input  logic [10:0] go_row,
@@ -67,19 +61,16 @@ module dnr_warp (
   logic [6:0]  hid_column;
   logic [10:0] hid_row;
   logic        hid_ready_q;
-  logic        hid_framing_q;
 
   logic        hid_fire;
   logic        hid_row_end;
   logic        hid_live_next;
   logic [6:0]  hid_column_next;
   logic [10:0] hid_row_next;
-  logic        hid_expect_user;
   logic        hid_position_clk;
 
   assign hid_tready  = hid_ready_q;
   assign hid_rows    = hid_row;
-  assign hid_framing = hid_framing_q;
 
   assign hid_fire    = hid_tvalid & hid_ready_q;
   assign hid_row_end = hid_column == width_last;
@@ -122,17 +113,13 @@ module dnr_warp (
   end
 
   // Accept row r while r <= warp_row + 9 and r < H, and never during a read burst
-  assign hid_expect_user = (hid_row == '0) & (hid_column == '0);
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      hid_ready_q   <= 1'b0;
-      hid_framing_q <= 1'b0;
+      hid_ready_q <= 1'b0;
     end else begin
-      hid_ready_q   <= hid_live_next & ~stop & ~go & ~sample_valid
-                       & (hid_row_next <= height_last)
-                       & ({1'b0, hid_row_next} <= hid_row_limit);
-      hid_framing_q <= hid_fire & ((hid_tuser != hid_expect_user) | (hid_tlast != hid_row_end));
+      hid_ready_q <= hid_live_next & ~stop & ~go & ~sample_valid
+                     & (hid_row_next <= height_last)
+                     & ({1'b0, hid_row_next} <= hid_row_limit);
     end
   end
 
@@ -152,12 +139,9 @@ module dnr_warp (
     .warp_row     (warp_row),
     .hold         (go | sample_valid),
     .mv_tdata     (mv_tdata),
-    .mv_tlast     (mv_tlast),
-    .mv_tuser     (mv_tuser),
     .mv_tvalid    (mv_tvalid),
     .mv_tready    (mv_tready),
     .mv_rows      (mv_rows),
-    .mv_framing   (mv_framing),
     .lookup_slot  (start_row[4]),
     .lookup_block (start_column[6:4]),
     .lookup_dx    (vector_dx),

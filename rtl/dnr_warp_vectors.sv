@@ -13,13 +13,10 @@ module dnr_warp_vectors (
   input  logic        hold,
 
   input  logic [31:0] mv_tdata,
-  input  logic        mv_tlast,
-  input  logic        mv_tuser,
   input  logic        mv_tvalid,
   output logic        mv_tready,
 
   output logic [6:0]  mv_rows,
-  output logic        mv_framing,
 
   input  logic        lookup_slot,
   input  logic [2:0]  lookup_block,
@@ -31,7 +28,6 @@ module dnr_warp_vectors (
   logic [2:0]  column;
   logic [6:0]  block_row;
   logic        ready_q;
-  logic        framing_q;
 
   logic        fire;
   logic [2:0]  column_last;
@@ -41,8 +37,6 @@ module dnr_warp_vectors (
   logic [2:0]  column_next;
   logic [6:0]  block_row_next;
   logic [7:0]  row_limit;
-  logic        expect_user;
-  logic        expect_last;
   logic [7:0]  clamped_dx;
   logic [7:0]  clamped_dy;
   logic [15:0] entry [16];
@@ -59,7 +53,6 @@ module dnr_warp_vectors (
 
   assign mv_tready  = ready_q;
   assign mv_rows    = block_row;
-  assign mv_framing = framing_q;
 
   assign fire           = mv_tvalid & ready_q;
   assign column_last    = cfg_narrow ? 3'd3 : 3'd7;
@@ -95,20 +88,14 @@ module dnr_warp_vectors (
       column    <= '0;
       block_row <= '0;
       ready_q   <= 1'b0;
-      framing_q <= 1'b0;
     end else begin
       live      <= live_next;
       column    <= column_next;
       block_row <= block_row_next;
       ready_q   <= live_next & ~stop & ~hold & (block_row_next <= block_row_last)
                    & ({1'b0, block_row_next} <= row_limit);
-      framing_q <= fire & ((mv_tuser != expect_user) | (mv_tlast != expect_last));
     end
   end
-
-  // Check framing against the position
-  assign expect_user = (block_row == '0) & (column == '0);
-  assign expect_last = row_end;
 
   // Clamp both components to six pixels
   assign clamped_dx = clamp_component(mv_tdata[15:0]);

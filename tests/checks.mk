@@ -67,22 +67,22 @@ reset_start = python3 scripts/reset_start.py --source $(1) --model $(SRAM_MODELS
 	--simulate "$(call simulate,$(2)/files.f,reset_start_tb,1)" \
 	--simulate-random "$(call simulate_random_start,$(2)/files.f,reset_start_tb,dnr_top,DRAW)"
 
-.PHONY: reset-start reset-start-case-hid-framing
+.PHONY: reset-start reset-start-case-framing
 reset-start:
 	@$(call reset_start,$(sort $(RTL_dnr_top) $(RTL_dnr_tile)),$(RESET_START)/rtl)
 
-# The warp unit with its hidden-state framing flag left out of the reset must
-# fail: from an unknown start the flag then carries an unknown value out of
-# the reset into the framing event's crossing.
-RESET_START_CASE := $(RESET_START)/case_hid_framing
-reset-start-case-hid-framing:
+# The strip unit with its framing event left out of the reset must fail: from
+# an unknown start the event then carries an unknown value out of the reset
+# into the framing event's crossing.
+RESET_START_CASE := $(RESET_START)/case_framing
+reset-start-case-framing:
 	@mkdir -p $(RESET_START_CASE)/rtl
-	@sed '/if (rst) begin/,/end else begin/ s/^\( *\)hid_framing_q <= 1.b0;/\1;/' rtl/dnr_warp.sv \
-		> $(RESET_START_CASE)/rtl/dnr_warp.sv
-	@test "$$(diff rtl/dnr_warp.sv $(RESET_START_CASE)/rtl/dnr_warp.sv | grep -c '^>')" = 1 || \
-		{ echo "reset start: case not made, the reset of hid_framing_q was not found once in rtl/dnr_warp.sv"; exit 2; }
-	@$(call reset_start,$(sort $(filter-out rtl/dnr_warp.sv,$(RTL_dnr_top)) $(RTL_dnr_tile)) \
-		$(RESET_START_CASE)/rtl/dnr_warp.sv,$(RESET_START_CASE))
+	@sed '/if (rst) begin/,/end else begin/ s/^\( *\)ev_framing <= 1.b0;/\1;/' rtl/dnr_seq_strip.sv \
+		> $(RESET_START_CASE)/rtl/dnr_seq_strip.sv
+	@test "$$(diff rtl/dnr_seq_strip.sv $(RESET_START_CASE)/rtl/dnr_seq_strip.sv | grep -c '^>')" = 1 || \
+		{ echo "reset start: case not made, the reset of ev_framing was not found once in rtl/dnr_seq_strip.sv"; exit 2; }
+	@$(call reset_start,$(sort $(filter-out rtl/dnr_seq_strip.sv,$(RTL_dnr_top)) $(RTL_dnr_tile)) \
+		$(RESET_START_CASE)/rtl/dnr_seq_strip.sv,$(RESET_START_CASE))
 
 # SLVT share, clock gating and cells by kind of the placed or final layout
 tile-mix: $(TILE_CHECK_DB)

@@ -104,7 +104,7 @@ run_step top-scan make top-scan
 run_step top-scan-case-test-mode-low expect_failure '^scan shift: FAIL, .* enabled edges' make top-scan-case-test-mode-low
 run_step reset-check make reset-check
 run_step reset-start make reset-start
-run_step reset-start-case-hid-framing expect_failure '^reset start: FAIL four-state:' make reset-start-case-hid-framing
+run_step reset-start-case-framing expect_failure '^reset start: FAIL random start [0-9]*:' make reset-start-case-framing
 run_step tile-mix make tile-mix
 run_step top-mix make top-mix
 
