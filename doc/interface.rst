@@ -128,7 +128,8 @@ Every stream follows AXI4-Stream: a transfer happens on a rising ``clk`` edge
 at which ``tvalid`` and ``tready`` are both high. The block never withdraws
 ``tvalid`` or changes ``tdata``, ``tlast`` or ``tuser`` of an output before the
 transfer happens. The senders must not make one input stream wait on another,
-because the block takes the hidden state up to ten rows ahead of the pixels.
+because the block takes the hidden state up to ten rows and two transfers
+ahead of the pixels.
 The receivers must not make one output stream wait on the other either,
 because the block offers ``m_pix`` and ``m_hid`` at most seven transfers
 apart.
