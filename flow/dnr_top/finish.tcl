@@ -59,6 +59,17 @@ read_constraints
 set_propagated_clock [all_clocks]
 read_spef $results/6_final.spef
 
+# Stop where a pin breaks its slew or capacitance limit with test_mode free,
+# as sign-off judges the nets that it keeps constant.
+unset_case_analysis [get_ports test_mode]
+report_check_types -max_slew -max_capacitance -violators > $reports/6_final_design_rules.txt
+set stream [open $reports/6_final_design_rules.txt]
+set over [regexp -all -line {\(VIOLATED\)$} [read $stream]]
+close $stream
+puts "final: $over pins over their slew or capacitance limit"
+if {$over > 0} { error "final: design rule violations are left, see $reports/6_final_design_rules.txt" }
+set_case_analysis 0 [get_ports test_mode]
+
 # reports
 report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded > $reports/6_final_setup.txt
 foreach corner {ss ff} {

@@ -38,8 +38,13 @@ balance_tiles {estimate_parasitics -global_routing} \
   {{global_route -start_incremental} {detailed_placement; global_route -end_incremental}}
 
 # repair on the routes' parasitics
+# Sign-off holds the nets that test_mode keeps constant to the slew and
+# capacitance limits too, where the repair would see no transition, so the
+# design rules are repaired with test_mode free and its case set again after.
 global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
