@@ -46,6 +46,10 @@ netlists of both levels, with these runs:
      - register reads and writes whose access phase begins at the second
        ``pclk`` edge after ``presetn`` falls, and 40 ``WDATA0`` reads whose
        word arrives as ``presetn`` falls
+   * - ``held_framing``
+     - six core resets 100 cycles into a stall in which the input buffer of
+       ``s_hid``, ``s_pix`` or ``s_mv`` holds a transfer with ``tuser`` or
+       ``tlast`` misplaced, as its last or last but one word
 
 Read-backs are checked in a way that does not depend on the schedule's
 timing. During a strip, the bench measures the period of the output rows and
@@ -64,6 +68,16 @@ cycles. Ten ``pclk`` cycles after the release, ``IRQ_STATUS`` must read
 ``DONE`` (or ``FRAMING``) alone, with ``apb_irq`` high. The transfer steps
 through the ``pclk`` period, so each fall time meets two phases 5 ns apart
 in the six ``DONE`` strips and three in the nine ``FRAMING`` strips.
+
+``held_framing`` runs 64 x 128 strips in which one stream has no sender,
+so the strip stalls. The port under test and ``s_mv`` offer a transfer at
+every cycle, and the port must take exactly 10 rows and two transfers of
+``s_hid`` (642), 6 rows and two of ``s_pix`` (386), or 2 block rows and two
+of ``s_mv`` (10) and then stall. The faulty word is the last one taken
+(``tuser`` high at column 1) or the one before it (``tlast`` high at column
+0). ``rst_n`` falls 100 cycles into the stall and stays low for 30 cycles.
+Ten ``pclk`` cycles after the release, ``IRQ_STATUS`` must read ``FRAMING``
+alone, with ``apb_irq`` high, and no output transfer may have come.
 
 ``apb_reset`` drives the APB master at its own timing, because the agent
 expects one wait state, and counts ``pclk`` edges from each ``presetn``
@@ -302,26 +316,19 @@ states. A run fails on any of these, on a simulator exit other than 0, and
 on a log without exactly one verdict line. The runs go four side by side,
 and their figures are in ``runs/reset_start.rst``.
 
-The case ``reset-start-case-hid-framing`` removes the reset of the warp
-unit's hidden-state framing flag (``hid_framing_q`` in ``rtl/dnr_warp.sv``)
-from a copy of the RTL and must fail. In its four-state run the flag leaves
-the reset unknown, and at the next edge so does the queue of the crossing
-that carries framing events to ``pclk``, since a condition on an unknown
-value is taken as false. No later framing event crosses, so the misplaced transfer leaves
-``FRAMING`` clear and the run fails. Its random start 8 reads ``FRAMING``
-set with nothing sent, and its other seven random starts pass. Read from the
-RTL, the flag is written at every ``clk`` edge before the core's reset acts,
-so it carries a 1 into the reset only when the drawn state makes a misplaced
-transfer at the last such edge. The random starts alone are thus a weak test
-of such a fault; the four-state run fails it without depending on a draw.
+The case ``reset-start-case-framing`` removes the reset of the framing event
+(``ev_framing`` in ``rtl/dnr_seq_strip.sv``) from a copy of the RTL and must
+fail. The event then keeps its start value through the core's reset, and
+because the APB side leaves its reset first, the framing crossing carries a
+start value of 1 to ``IRQ_STATUS``. Random starts 4 and 8 read ``FRAMING``
+set after both resets and ``apb_irq`` high with nothing sent, and the case
+fails on them. Its four-state run and the other six random starts pass. In
+four states the event's input is 0 from the first ``clk`` edge on, since no
+transfer is offered, so the event is 0 before the reset takes hold. The
+draws are fixed, so the case fails the same way at every run.
 
 The check runs the RTL only, and reads neither the data outputs nor
-``scan_out``. The fault in the case has a second effect that no test here
-looks for: a misplaced hidden-state transfer that the warp unit takes at the
-last ``clk`` edge before the core's reset acts sets ``FRAMING`` as the core
-leaves the reset, where the design drops it. For a transfer accepted at the
-first to third edge after ``rst_n`` falls, the interface specification
-allows either outcome.
+``scan_out``.
 
 Vt and clock gating
 -------------------
