@@ -331,10 +331,10 @@ views and ``dnr_tile/dnr_tile_CORNER.lib``, then ``dnr_top/dnr_top.v`` (top
 module ``dnr_top``), ``dnr_top/dnr_top.spef`` and the SDC of the mode and
 corner (``dnr_top/dnr_top_func_ss.sdc`` for functional timing at SS). The SDC
 propagates the clocks through the routed tree. Sign-off and the package's
-timing run, which reads the package this way, gave these worst slacks (run
-record Timing of the hand-off package, section Result). All 16 slacks that
-the run compares, setup and hold at SS and FF of both modes and levels, agree
-within 1.8 ps.
+timing run, which reads the package this way, gave these worst slacks for
+the layout of 974ee6f (``make handoff-compare``, run record Framing lost at a
+core reset, section Runs). All 16 slacks that the run compares, setup and
+hold at SS and FF of both modes and levels, agree within 2.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -347,16 +347,16 @@ within 1.8 ps.
      - Hold at FF, package (ps)
    * - ``dnr_top``
      - functional
-     - +23.6
-     - +23.7
-     - +7.4
-     - +7.4
+     - +26.4
+     - +28.6
+     - +1.4
+     - +0.9
    * - ``dnr_top``
      - scan shift
-     - +6,928.6
-     - +6,928.6
-     - +7.4
-     - +7.4
+     - +6,849.1
+     - +6,849.1
+     - +1.4
+     - +1.4
    * - ``dnr_tile``
      - functional
      - +26.8
@@ -376,7 +376,7 @@ test enable is held high, some timers leave the gated registers untimed.
 Remove that condition in a run-time copy of the register libraries, as the
 package's run does. Sign-off also takes a gate's inputs one by one. A timer
 that counts inputs switching together reads the tiles' adders slower. In the
-flat timing of the same build, counting them together took the worst setup
+flat timing of release 1.2's build, counting them together took the worst setup
 slack at SS from +26.6 to +16.1 ps, and the worst path became an adder path
 of tile 14.
 

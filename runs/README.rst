@@ -579,3 +579,33 @@ this file give the causes and fixes.
      - 0
      - 0
      - 2,350 / 6,076
+   * - bench run ``held_framing`` on the RTL before and after the port framing check (``framing_mend.rst``)
+     - 48c10ff (RTL of e93819f), and bac14e3
+     - top (RTL)
+     - before: BENCH FAIL, ``FRAMING`` lost in 6 of 6 core resets with the faulty word held in an input buffer; after: BENCH PASS
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``make signoff``, top laid out for the port framing check (``framing_mend.rst``)
+     - bac14e3
+     - tile and top
+     - tile PASS; top electrical FAIL, 7 pins of the ``test_mode`` inverter's net over the slew limit (0.331 ns against 0.32); stopped
+     - +26.8 /
+     - 0
+     - +7.4 /
+     -
+     -
+     -
+   * - sign-off of the top laid out with design rules repaired with ``test_mode`` free (``framing_mend.rst``, ``framing_mend.txt``)
+     - 974ee6f
+     - tile and top
+     - tile PASS, top PASS; top hold +1.4 ps under the releases' +5 ps
+     - +26.8 / +26.4
+     - 0
+     - +7.4 / +1.4
+     - 0
+     - 0
+     - 2,350 / 6,011

@@ -64,3 +64,12 @@ core reset: the fault's other effect, ``FRAMING`` set as the core leaves the
 reset for a misplaced hidden-state transfer that the warp unit takes at the
 last edge before the reset acts, is allowed by the interface specification
 for a transfer accepted at the first to third edge after ``rst_n`` falls.
+
+Since bac14e3
+-------------
+
+The framing check moved from the consumers to the ports at bac14e3
+(``framing_mend.rst``), and ``hid_framing_q`` went with it. The case now
+removes the reset of the strip unit's ``ev_framing`` and is named
+``reset-start-case-framing``. It fails in random starts 4 and 8, and its
+four-state run passes.
