@@ -86,11 +86,16 @@ core reset acts sets `FRAMING` (the bench run `held_framing`, which failed
 before the change; `runs/framing_mend.rst`). The interface specification
 gives the hidden-state lead as ten rows and two transfers. The top was laid
 out again, and its flow now repairs slew and capacitance on the nets that
-`test_mode` holds constant, which sign-off judges as if they switched.
+`test_mode` holds constant, which sign-off judges as if they switched. The
+new layout came from the flow alone, so no ECO script or metal patch stands
+outside it.
 
-`make signoff` on the layout of 974ee6f gave SIGNOFF PASS for `dnr_tile`
+The sign-off of the layout of 974ee6f gave SIGNOFF PASS for `dnr_tile`
 (28 checks) and `dnr_top` (30 checks) with the ordinary bars, and every
-step of the project's own passed (`runs/framing_mend.rst`; excerpts in
+step of the project's own passed. The tile's run came from `make signoff`,
+and the top's run and the later steps of `make signoff` were run by the same
+commands on the same build, after a stopped earlier run had left files in
+the top's sign-off folder (`runs/framing_mend.rst`; excerpts in
 `runs/framing_mend.txt`). The top's hold at FF is +1.4 ps, which meets the
 specification but misses the +5 ps that releases 1.1 and 1.2 set.
 Standard-cell power at full load is 149.9 mW, within release 1.2's
@@ -110,7 +115,7 @@ ps against +5 ps.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | both levels | SIGNOFF PASS at both levels: `dnr_tile` 28 checks, `dnr_top` 30 checks (974ee6f); with the release bars, 27 and 29 checks at d34b3ef (release 1.2) and cff59cd (release 1.1) | `make signoff` at 974ee6f (`runs/framing_mend.rst`); `make signoff SIGNOFF_FLAGS=--release` at d34b3ef and cff59cd |
+| Sign-off | both levels | SIGNOFF PASS at both levels: `dnr_tile` 28 checks, `dnr_top` 30 checks (974ee6f); with the release bars, 27 and 29 checks at d34b3ef (release 1.2) and cff59cd (release 1.1) | the steps of `make signoff` at 974ee6f (`runs/framing_mend.rst`); `make signoff SIGNOFF_FLAGS=--release` at d34b3ef and cff59cd |
 | Core clock, setup | 1.44 GHz (694 ps) at SS, 0.63 V, 100 C, 5% OCV; releases 1.1 and 1.2: at least +20 ps at each level and flat | +26.8 ps tile, +26.4 ps top; flat across both levels +26.8 ps; weight-chain hop from tile 8 to tile 9 around the keep-out +216.7 ps (hold +83.5 ps at FF) | sign-off slack; `make flat-compare` |
 | Hold | at SS and FF; releases 1.1 and 1.2: at least +5 ps | tile +7.4 ps (TT; +8.3 ps at FF), top +1.4 ps (FF), missing the releases' +5 ps; flat +1.5 ps. The worst path runs from `m_pix_tready` to `pix_row_seen`, whose clock arrives 53 ps after the registers' mean | sign-off slack; `make flat-compare` |
 | APB clock | 100 MHz, asynchronous | `pclk` at 10 ns; every crossing through a synchronizer or handshake, each bounded to one core period | sign-off crossings and exceptions (13 and 3 items) |
